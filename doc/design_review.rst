@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Each finding below was fixed in the plan
+and the specification. The last column names the test or run that covers it;
+where that run has not been made yet, the column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 8 lanes with P = 80 and a matched-filter-to-first-step gap of 48,
+       the passes of subcarrier n start at 0, 48, 128 and 208, and 128 is also
+       the matched filter of n+2, so the Hermitian array is booked twice.
+     - serious
+     - Q ≡ P (mod II), with Q = P.
+     - model schedule test; slice bench assertion on pass spacing;
+       ``FIGURE subcarrier_cycles`` of the workload run
+   * - R2
+     - With P = Q = 112 the r0 write of the matched filter and the r read of
+       an iteration meet every 64 cycles; with P = 80 the p write meets the
+       next subcarrier's read. The receive writes and output reads had no
+       schedule.
+     - serious
+     - An access table for each single-port memory and shared unit, all times
+       distinct modulo II; outside requesters take free cycles behind a skid
+       register.
+     - ``model/schedule_table.csv`` checked by the model tests; wrapper
+       assertions in every bench run
+   * - R3
+     - Nine PRBs of channel before the first complete subcarrier refill slot
+       0 under PRB 0; likewise a long output stall or a receive pause.
+     - serious
+     - Ring-order slots with a sequence tag, freed after the last CG2 pass of
+       the PRB; ``chan_tready`` low with no free slot.
+     - bench runs ``chan_ahead``, ``eq_stall`` and ``rx_pause``
+   * - R4
+     - LANES = 6 takes 2 cycles a row, 128 cycles a subcarrier instead of
+       85.3.
+     - serious
+     - Only LANES = 4 and 8 are built.
+     - workload run prints ``lanes`` and ``subcarrier_cycles``; sign-off goal
+       on their product
+   * - R5
+     - At 4 lanes a cap of P at 144 leaves only P = 96, below a loop latency
+       of about 100 cycles that meets the bound.
+     - medium
+     - The bound applies to the measured latency; P is the smallest legal
+       value at or above latency plus turnaround.
+     - ``cg_iteration_cycles`` goal; four-lane case of the model schedule
+       test
+   * - R6
+     - The kit's ``fakeram_256x128`` model ORs writes, so the 33rd subcarrier
+       reads y(33) OR y(1); other models have wrong ports or are empty.
+     - minor
+     - The project's own models, named in the sign-off macro entries.
+     - workload run (120 subcarriers, 10 PRBs) on RTL and netlists
+   * - R7
+     - A single σ² for the A-product (shift 24) and the norm (shift 2) puts D
+       about 2^21 off the diagonal of A.
+     - serious
+     - σ² in both units, ``SIGMA2_A`` and ``SIGMA2_D``.
+     - model test of D against the diagonal of A; bench runs with two σ²
+       pairs
+   * - R8
+     - After an even number of settings writes the request toggle is 0, and
+       a core reset alone leaves the core on σ² = 0 while the registers show
+       other values.
+     - serious
+     - Each side synchronizes the other's reset; the APB side resends after
+       either reset; the core ignores the request while the APB side is in
+       reset; minimum reset length covers the synchronizer.
+     - bench runs ``core_reset``, ``apb_reset``, ``both_resets`` and
+       ``xfer_reset``
+   * - R9
+     - A σ² write with seven subcarriers in flight mixes old D with new σ²p.
+     - serious
+     - Settings are copied into the subcarrier's diagonal state at admission.
+     - bench run ``sigma``: every subcarrier equals the model with exactly one
+       of the two pairs
+   * - R10
+     - A gated bank whose enable is 0 at the first reset edge keeps its
+       power-up value (or X).
+     - serious
+     - The gate's enable is ORed with the reset in ``cgd_clock_gate``.
+     - four-state reset simulation; gate-level runs from random starts
+       (not run yet)
+   * - R11
+     - With ``scan_en`` held at 1 every ICG passes no edge in the timer, so a
+       flat shift run reports clean without timing the scan paths.
+     - serious
+     - The flow's constraints leave ``scan_en`` free; the flat timing script
+       fails on any unclocked register.
+     - flat shift-mode timing at SS and FF (not run yet)
+   * - R12
+     - Three register files side by side put two pin edges against a
+       neighbour's blockage, so the pins have no access point.
+     - serious
+     - Every pin edge faces at least 10 um of open space toward its lanes.
+     - floorplan check in CI; slice routed with no unrouted macro net
+       (not routed yet)
+   * - R13
+     - With stock M5 straps the band's centre drops 17.7 mV (2.5%) against
+       the slice's 1.0%.
+     - serious
+     - Widened or doubled M5 straps in the band, sized from a drop run; the
+       top fed at bump areas.
+     - sign-off IR of both levels (not run yet)
+   * - R14
+     - 55 um of band has 859 M6 tracks and an outer slice's ports are 673
+       wires; a global-route adjustment of 0.25 leaves 644.
+     - minor
+     - The slice port list stays at its width; the top uses at most 0.15 on
+       M6 over the inner slices.
+     - top global route with no M6 overflow over the inner slices
+       (not run yet)
+   * - S1
+     - After a core reset in mid-traffic the channel sender waits with PRB 8
+       and the receive sender is inside PRB 1. Counting PRBs from zero on
+       each stream pairs channel PRB 8 with samples of PRB 1 for good.
+     - serious
+     - Both input streams mark the first beat of a frame with tuser on the
+       same PRB; after a core reset each stream discards beats until its
+       mark.
+     - bench run ``core_reset`` with the senders continuing mid-PRB
