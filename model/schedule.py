@@ -7,11 +7,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "model" / "schedule_table.csv"
 
-# Planned CG loop latency for each LANES value. At 8 lanes it is the most that
-# P = 112 admits, until the RTL's measured figure is passed with --loop-latency.
-# At 4 lanes, which is not built, it is the requirement's bound.
+# CG loop latency for each LANES value. At 8 lanes it is the RTL's figure, as
+# the workload run measures it (MEASURE register); another measured figure can
+# be passed with --loop-latency. At 4 lanes, which is not built, it is the
+# requirement's bound.
 PLAN = {
-    8: {"period": 112, "gap": 112, "loop_latency": 111},
+    8: {"period": 80, "gap": 80, "loop_latency": 68},
     4: {"period": 160, "gap": 160, "loop_latency": 144},
 }
 

@@ -9,14 +9,14 @@ package cgd_pkg;
   localparam int II = 512 / LANES;                // initiation interval
 
   // SCHEDULE
-  localparam int P = 112;                         // CG iteration period
+  localparam int P = 80;                          // CG iteration period
   localparam int Q = P;                           // matched filter to steepest descent
   localparam int LOOP_BOUND = 80 + 256 / LANES;
 
   // DOWNLINK AND SLICE LATENCIES
   localparam int DL_LAT = 2;                      // cgd_dl input to slice input pins
-  localparam int SLICE_LAT = 32;                  // slice input pins to uplink beat at its pins
-  localparam int SLICE_LAST_READ = 24;            // slice input pins to its last channel read
+  localparam int SLICE_LAT = 27;                  // slice input pins to uplink beat at its pins
+  localparam int SLICE_LAST_READ = 21;            // slice input pins to its last channel read
 
   // DOWNLINK KINDS
   localparam logic [1:0] DL_DIR = 2'd0;

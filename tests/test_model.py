@@ -369,10 +369,11 @@ def test_schedule_bad_table(tmp_path):
 
 
 def test_schedule_loop_latency():
-    assert run_schedule("--loop-latency", "111").returncode == 0
-    result = run_schedule("--loop-latency", "112")
-    assert result.returncode == 1 and "below loop latency 112" in result.stdout
-    result = run_schedule("--loop-latency", "60")
+    assert run_schedule().returncode == 0
+    assert run_schedule("--loop-latency", "79").returncode == 0
+    result = run_schedule("--loop-latency", "80")
+    assert result.returncode == 1 and "below loop latency 80" in result.stdout
+    result = run_schedule("--loop-latency", "40")
     assert result.returncode == 1 and "not the smallest" in result.stdout
 
 
