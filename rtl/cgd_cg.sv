@@ -868,31 +868,31 @@ module cgd_cg
   end
 
   // SCHEDULE CHECKS
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    ev_mf |-> red_valid && red_kind == UL_MF)
     else $error("cgd_cg: matched-filter beat missing at its time");
 
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    ev_norm |-> red_valid && red_kind == UL_NORM)
     else $error("cgd_cg: norm beat missing at its time");
 
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    mix_valid && mix_op == OP_SIGMA |-> red_valid && red_kind == UL_APROD)
     else $error("cgd_cg: A-product beat missing at its time");
 
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    $onehot0({|ev_sigma, |ev_rupd, |ev_jacobi, ev_jacobi0, |ev_xupd, |ev_pupd}))
     else $error("cgd_cg: scale unit asked for twice in one cycle");
 
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    $onehot0({|ev_gamma, |ev_rho, ev_rho0}))
     else $error("cgd_cg: dot unit asked for twice in one cycle");
 
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    $onehot0({|ev_alpha, |ev_beta}))
     else $error("cgd_cg: division unit asked for twice in one cycle");
 
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    (|ev_alpha) | (|ev_beta) |-> dot_valid)
     else $error("cgd_cg: division without its dot product");
 

@@ -169,8 +169,28 @@ module cgd_eq_out (
 
   always_ff @(posedge out_gclk) begin
     eq_tdata <= {13'd0, layer, 4'd0, sinr_layer, x_layer};
-    eq_tlast <= (layer == 3'd7);
-    eq_tuser <= frame_first & (layer == 3'd0);
+  end
+
+  // Side-band flags reset with the valid bit, so no control output is unknown
+  // before the first beat.
+  logic flag_gclk;
+
+  cgd_clock_gate u_flag_gate (
+    .clk(clk),
+    .enable(out_load),
+    .reset_active(reset_active),
+    .scan_en(scan_en),
+    .gclk(flag_gclk)
+  );
+
+  always_ff @(posedge flag_gclk) begin
+    if (reset_active) begin
+      eq_tlast <= 1'b0;
+      eq_tuser <= 1'b0;
+    end else begin
+      eq_tlast <= (layer == 3'd7);
+      eq_tuser <= frame_first & (layer == 3'd0);
+    end
   end
 
   always_ff @(posedge clk) begin

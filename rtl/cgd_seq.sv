@@ -45,7 +45,7 @@ module cgd_seq
     hist_tag <= {hist_tag[(HISTORY-1)*9-1:0], adm_prb, adm_slot};
   end
 
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    adm_valid && (|hist_valid) |-> phase == 6'(II - 1))
     else $error("cgd_seq: admission off the interval grid");
 

@@ -61,7 +61,7 @@ module cgd_state_ram #(
   end
 
   // The fixed schedule and the output grant must never meet on the port.
-  assert property (@(posedge clk) disable iff (reset_active) $onehot0(request))
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0) $onehot0(request))
     else $error("cgd_state_ram: port asked for twice in one cycle (request %b)", request);
 
 endmodule

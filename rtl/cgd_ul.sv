@@ -90,12 +90,12 @@ module cgd_ul
   end
 
   // The four beats of a pass arrive together and agree in kind.
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    station_valid[0] |-> (&station_valid) && station_kind[1] == station_kind[0]
                    && station_kind[2] == station_kind[0] && station_kind[3] == station_kind[0])
     else $error("cgd_ul: uplink beats of one pass disagree");
 
-  assert property (@(posedge clk) disable iff (reset_active)
+  assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
                    !station_valid[0] |-> !(|station_valid))
     else $error("cgd_ul: uplink beat without slice 0");
 
