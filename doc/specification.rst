@@ -144,7 +144,7 @@ and Q in the high half of their field.
      - 24-bit signed I and Q; 8 layers = 384 bits, layer l in [48l+47:48l]
      - never overflows
    * - partial column norm
-     - 24-bit unsigned per layer, 8 layers in [191:0]
+     - 24-bit unsigned per layer, 8 layers in [191:0], layer l in [24l+23:24l]
      - wraps at 2^24 in the frozen design
    * - reduced sums W, b
      - 26-bit signed
@@ -196,8 +196,11 @@ writes
 
 so that :math:`D_l / 2^{22}` equals the diagonal of :math:`A_{\mathrm{eff}}` up
 to the rounding of the norms. The hardware does not check that the two values
-agree. A single register for both would put D about :math:`2^{21}` away from
-the diagonal of A, because the sums carry different shifts.
+agree. The two units differ by a factor of 64, because the sums carry
+different shifts. A single register for both would make one of the two noise
+terms 64 times too large. With S_D in both places and :math:`\sigma^2_{int}`
+near :math:`2^{17}`, D would be about :math:`2^{21}` away from
+:math:`2^{22}` times the diagonal of A.
 
 Slice arithmetic
 ----------------
@@ -286,10 +289,10 @@ At the end of the matched-filter pass, for each layer l:
   so that :math:`z_l = \mathrm{sat}_{16}(\mathrm{scale}(r_l, m^D_l, e^D_l))`
   is :math:`r_l \cdot 2^{22} / D_l`. D = 0 gives ZERO and z = 0.
 * The SINR is :math:`(m, e) = \mathrm{DIV}(4 N_l, S_D)`, then
-  :math:`\lfloor m \cdot 2^e \rfloor` clamped to 4095. S_D = 0 gives 4095 and
-  N = 0 gives 0. This is :math:`N_l / S_D = D_l / \sigma^2 - 1`, the post-MMSE
-  SINR with the diagonal of :math:`A^{-1}` taken as :math:`1/D_l`, in units of
-  0.25.
+  :math:`\lfloor m \cdot 2^e \rfloor` clamped to 4095. S_D = 0 gives 4095,
+  also for N = 0, and otherwise N = 0 gives 0. This is
+  :math:`N_l / S_D = D_l / \sigma^2 - 1`, the post-MMSE SINR with the
+  diagonal of :math:`A^{-1}` taken as :math:`1/D_l`, in units of 0.25.
 
 Both are stored in the diagonal state of the subcarrier and used by all later
 steps.
@@ -328,10 +331,49 @@ For k = 0 and 1 only:
 Reference model
 ---------------
 
-``model/cgd_model.py`` is bit-exact to this section. It also runs the same
-three iterations in floating point and the exact MMSE solution, and reports
-the error of the fixed-point result against both. Its test vectors are
-generated into ``tests/cases/`` by ``model/gen_vectors.py``.
+``model/cgd_model.py`` is bit-exact to the sections from "Number formats" to
+"Top arithmetic". It also runs the same three iterations in floating point on
+the same integer system, and the exact MMSE solution, and reports the error of
+the fixed-point x3 against both. Its test vectors are generated into
+``tests/cases/`` by ``model/gen_vectors.py``, and ``model/schedule.py`` checks
+the schedule rules and the access table ``model/schedule_table.csv``.
+
+The figures below come from ``python3 model/cgd_model.py``, which runs 100
+random channels (one subcarrier each, 16-QAM, seed 7) at each SNR. The SNR is
+the received power of the 8 unit-power layers per antenna over the noise
+power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR
+     - x3 against float CG
+     - worst subcarrier
+     - x3 against exact MMSE
+     - float CG against exact MMSE
+   * - 10 dB
+     - -65.3 dB
+     - -60.1 dB
+     - -33.2 dB
+     - -33.2 dB
+   * - 15 dB
+     - -65.6 dB
+     - -61.1 dB
+     - -32.9 dB
+     - -32.9 dB
+   * - 20 dB
+     - -65.5 dB
+     - -61.2 dB
+     - -32.8 dB
+     - -32.8 dB
+
+The fixed-point error is far below the error of stopping after three
+iterations, which alone sets the distance to the exact MMSE solution.
+
+A layer strong enough to wrap the frozen norm is at least 12 dB above unit
+power, and its b then exceeds the 16 bits of r0 as well. In the strong-layer
+vectors (``top_strong``) x3 is only about 6 dB from float CG with either norm
+accumulator, so that case checks bit-exactness and not quality.
 
 Slice interface and commands
 ----------------------------
@@ -408,7 +450,7 @@ apart.
    * - 1
      - YSMP
      - [0] sample group g
-     - y of antennas 8g to 8g+7 of the slice, antenna j in [32j+31:32j]
+     - y of antennas 8g to 8g+7 of the slice, antenna 8g+j in [32j+31:32j]
      - loads the y registers
    * - 2
      - CHAN
@@ -433,15 +475,27 @@ command, so the top issues every pass command at the start of a slot.
    * - figure
      - cycles
    * - command to first forward read
-     - set by the slice RTL, in ``cgd_pkg``
+     - 2
+   * - command to first Hermitian-copy read
+     - 6
    * - command to A-product uplink beat at the output pins (``SLICE_LAT``)
-     - set by the slice RTL, in ``cgd_pkg``
+     - 27
    * - command to matched-filter beat
-     - ``SLICE_LAT``
+     - ``SLICE_LAT`` = 27
    * - command to norm beat
-     - ``SLICE_LAT + 1``
+     - ``SLICE_LAT + 1`` = 28
    * - last Hermitian-copy read after the command (``SLICE_LAST_READ``)
-     - set by the slice RTL, in ``cgd_pkg``
+     - 21
+   * - y register reads of a matched-filter pass
+     - 6 to 21
+
+A read in cycle n has its address at the macro pins in cycle n, and the macro
+takes it at the end of that cycle. A CHAN beat at the pins in cycle c writes
+both copies at the end of cycle c + 1, so a CHAN beat for a slot may reach the
+pins from cycle ``SLICE_LAST_READ`` after the last pass command on that slot.
+A YSMP beat at the pins in cycle c changes the y registers for reads from
+cycle c + 2 on, so it may reach the pins from cycle 20 after the previous
+MFST.
 
 Rules the top keeps:
 
@@ -452,6 +506,107 @@ Rules the top keeps:
 * A slot's rows are complete before the first pass on it.
 
 The slice asserts the first two rules in simulation.
+
+Slice pipeline
+--------------
+
+A pass moves through the slice one row a cycle. The row counter starts in the
+cycle after the command reaches the boundary register, and every later stage
+is the counter delayed, so row r of a pass is in stage k in cycle k + r,
+counted as in the latency table. The table gives the stage of each register
+bank, with the cycle in which it holds row 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - forward path
+     - Hermitian path
+   * - 1
+     - boundary registers of ``dl_*``
+     - boundary registers of ``dl_*``
+   * - 2
+     - row counter, forward read address at the macros
+     -
+   * - 3
+     - macro output
+     -
+   * - 4
+     - read register in ``cgd_chan_ram``, p moved to the lanes
+     -
+   * - 5
+     - eight half products per lane (6 x 16 bits)
+     -
+   * - 6
+     - four sums of two lanes
+     - Hermitian read address at the macros, y select
+   * - 7
+     - t = rnd(sum, 12)
+     - macro output, selected y
+   * - 8
+     -
+     - read register in ``cgd_chan_ram``, each lane's own copy of v (t or y)
+   * - 9
+     -
+     - eight half products per lane (6 x 20 bits), two squares per lane
+   * - 10
+     -
+     - two lane terms per lane, norm terms
+   * - 11
+     -
+     - accumulators (35 bits), norm terms delayed
+   * - 12
+     -
+     - norm accumulators (24 bits)
+
+The macro outputs are registered next to the macros in ``cgd_chan_ram``
+(cycles 4 and 8), because the macro's clock-to-output leaves too little of
+the cycle for logic. The next stage carries the row to the lanes and forms
+the first partial products in the same cycle. To leave room for that wire,
+every product is split at bit 6 of H into a signed upper and an unsigned
+lower half, and the halves are added in the next stage.
+
+The accumulators add one row a cycle in a single-cycle loop. Row 0 loads the
+rounding constant with its terms (2^11 for an A-product, 2^13 for the matched
+filter), so that the uplink register takes a plain shift of the accumulator.
+The uplink register takes the sums beat when the accumulators hold row 15
+(cycle 26), and the norm beat one cycle later from the norm accumulators,
+whose extra stage keeps them one cycle behind. A pass that follows 16 cycles
+later overwrites neither before it is taken.
+
+The direction is held twice: once at the input when the DIR beat arrives, and
+once at the lanes from row 0 of its pass, because the next DIR beat can
+arrive while the rows of a pass are still on their way to the lanes. Each
+lane of the Hermitian array has its own copy of v, so that no single bank
+drives all 32 multipliers.
+
+These banks are clock gated through ``cgd_clock_gate``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - enable
+   * - p at the input (256 bits)
+     - DIR beat at the boundary register
+   * - p at the lanes (256 bits)
+     - row 0 of an A-product at the macro output
+   * - y registers, two groups of 256 bits
+     - YSMP beat of that group
+   * - row counter
+     - pass command, or a pass in progress
+   * - accumulators, one gate per lane
+     - a row in the lane terms
+   * - norm accumulators
+     - a matched-filter row in the delayed norm terms
+   * - ``ul_data``
+     - an uplink beat
+
+The other banks load every cycle. ``rst_n`` is registered once at the
+boundary, and that register resets the control bits synchronously: the
+boundary ``dl_valid``, the valid bits of the row counter and its stages,
+``ul_valid`` and ``ul_kind``. The data banks have no reset, because these
+valid bits guard them.
 
 Schedule
 --------
@@ -545,7 +700,8 @@ output beats has been taken.
      - p, 16-bit I and Q
    * - diagonal
      - [14:0] Jacobi mantissa without its top bit, [19:15] Jacobi shift code
-       c = 8 - e, [31:20] SINR
+       c = 8 - e, [31:20] SINR. The exponent e is in [-20, 7], so c is in
+       [1, 28], and c = 0 marks ZERO (D = 0).
 
 The S_A snapshot of each subcarrier in flight is held in a register indexed by
 the state slot modulo 8. At most seven subcarriers are in flight between
@@ -708,6 +864,198 @@ pin to the boundary register. The band wire of an outer slice is about 270 um
 of M6 at about 12 ohm and 0.18 fF per um, which is about 80 ps of distributed
 RC on top of its driver.
 
+Floorplan and power of the slice
+--------------------------------
+
+The slice is one hardened block, placed four times in the die's row. Its height
+is that of the row and its width follows from the utilization target. The
+numbers below are those of the trial synthesis of the slice RTL. The floorplan
+script computes the width by the same formula from the netlist it reads, and
+the outline is frozen at RTL freeze.
+
+Outline
+~~~~~~~
+
+The die is 612 rows of 0.27 um, 165.24 um, and the core lies 1.08 um inside it
+on every side. The core width is
+
+.. math::
+
+   W_{core} = \frac{A_{cells} + A_{scan} + A_{taps} + A_{macros}}{U \cdot H_{core}}
+
+where the cell area is that of the synthesized netlist, the scan term is the
+growth of every flop to the scan flop of the same drive, the tap term counts
+two end caps a row and one tap every 25 um, and U is 62%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+     - from
+   * - :math:`A_{cells}`
+     - 8,059.5 um²
+     - 57,318 cells, 7,847 of them flops
+   * - :math:`A_{scan}`
+     - 572.0 um²
+     - 7,847 x 0.0729 um² (DFFHQNx1 to SDFHx1)
+   * - :math:`A_{taps}`
+     - 123.3 um²
+     - 604 rows
+   * - :math:`A_{macros}`
+     - 1,685.4 um²
+     - 6 x 8.36 x 33.6 um
+   * - :math:`H_{core}`
+     - 163.08 um
+     - 165.24 - 2 x 1.08
+   * - :math:`W_{core}`
+     - 103.26 um
+     -
+   * - die
+     - 105.84 x 165.24 um
+     - core plus margins, rounded up to 0.432 um (8 sites, 9 M5 tracks)
+
+The macro channels lie inside this width and count as core area.
+
+The M6 band is the middle third of the height, from 55.08 to 110.16 um. A
+routing obstruction on M6 covers it over the full width, and no supply strap
+of the slice is on M6 there.
+
+Macros
+~~~~~~
+
+The six channel-store macros stand in two columns on the west side. The
+forward copy takes the north corner and the Hermitian copy the south corner,
+each with two macros stacked in the first column and the third in the second.
+Every macro is mirrored (MY), so that its pin edge faces east toward the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - column
+     - lower left (um)
+     - in front of the pin edge
+   * - forward 0
+     - 1
+     - 1.080, 130.560
+     - 16.5 um channel, then the back of forward 2
+   * - forward 1
+     - 1
+     - 1.080, 96.960
+     - open lanes
+   * - forward 2
+     - 2
+     - 25.944, 130.560
+     - open lanes
+   * - Hermitian 0
+     - 1
+     - 1.080, 1.104
+     - 16.5 um channel, then the back of Hermitian 2
+   * - Hermitian 1
+     - 1
+     - 1.080, 34.704
+     - open lanes
+   * - Hermitian 2
+     - 2
+     - 25.944, 1.104
+     - open lanes
+
+* No pin edge faces another macro closer than 16.5 um, so every edge has more
+  than the 10 um of open space that pin escape and the macro's 50 ps of hold
+  buffering need.
+* The channel is 16.5 um, rounded up to whole M5 tracks. After the 1 um
+  keep-out on each side its rows are over 14 um long and get taps.
+* The macros are flush with the core's west edge, and within one M4 track of
+  its north and south edges, so no short row is left beside them. Their y
+  places put the pins, which lie on every third M4 track, on the tracks.
+* The second column stands a whole number of M5 tracks from the first, so
+  that both columns' pins meet the M5 tracks alike.
+
+Pins
+~~~~
+
+All 673 signal pins are on the east edge, on M4, between 56.124 and 109.116 um,
+spread evenly over the band's tracks (1.64 tracks apart). From north to south
+the order is
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - ``rst_n``, ``scan_en``, ``scan_in[0:7]``
+     - 10
+   * - ``dl_valid``, ``dl_kind[0:1]``, ``dl_addr[0:7]``, ``dl_data[0:255]``
+     - 267
+   * - ``clk``
+     - 1, at 87.3 um
+   * - ``ul_valid``, ``ul_kind[0:1]``, ``ul_data[0:383]``
+     - 387
+   * - ``scan_out[0:7]``
+     - 8
+
+The mirrored slices ``u_slice2`` and ``u_slice3`` keep this order, since MY
+keeps heights.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - where
+   * - M1, M2
+     - 0.018 um rails along the rows
+     - whole core
+   * - M5
+     - 0.216 um, two sets at 5.4 um, 2.7 um apart, so each net every 2.7 um
+     - whole height
+   * - M6
+     - 0.288 um pairs at 5.4 um, 10 pairs ending at 54.58 um and pairs from
+       110.66 um upward
+     - outside the band
+   * - M4 of the macros
+     - their own supply pins, joined to the crossing M5 straps
+     - macros
+
+The supply pins are the M6 straps. Inside the band the current reaches the
+cells only along M5, from the last M6 strap below the band to the first above
+it, 56.08 um apart. With a power density J at the supply V, a net's straps
+every p = 2.7 um, M5 at 0.463 ohm per square and straps of width w, the drop
+at the middle of the band is
+
+.. math::
+
+   \Delta V = \frac{J}{V} \cdot p \cdot \frac{0.463}{w} \cdot \frac{L^2}{2},
+   \qquad L = 28.0\ \mathrm{um}
+
+At the plan's 1.6 W/mm² and 0.7 V this is 5.2 mV (0.74%) with w = 0.216 um,
+against the slice's share of 1.0% of the static drop. The stock straps
+(0.12 um, one set at 5.4 um) would drop 18.3 mV. The router requires every M5
+shape to be one rectangle, so a strap cannot widen inside the band alone, and
+the wider straps run over the whole height. They take 21% of the M5 tracks.
+
+Routing and clock
+~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M6, with M6 closed over the band by the obstruction; M1
+holds the cells' own pins and the rails. The clock routes on M4 to M6. The clock
+tree is built from the ``clk`` pin with BUFx4 to BUFx12 cells, with its wires
+estimated on M5 (19 ohm/um), and a skew limit of 30 ps.
+
+Scan
+~~~~
+
+After the floorplan every flop becomes the scan flop of the same drive (SDFHx1
+to x3 for DFFHQNx1 to x3), with SE on ``scan_en``. After the first global
+placement the flops are cut by height into 8 chains that differ by at most one
+flop, and each chain runs west along the upper half of its band of rows and
+back east along the lower half, from ``scan_in[i]`` to ``scan_out[i]`` on the
+east edge. QN feeds the next SI, so the data inverts at every flop.
+
 Top internal interfaces
 -----------------------
 
@@ -760,3 +1108,389 @@ CG engine's own steps are all at fixed times after it.
    * - ``cgd_cg`` to ``cgd_apb``
      - ``loop_cycles[7:0]``
      - measured CG iteration latency, see register ``MEASURE``
+
+CG engine
+---------
+
+``cgd_cg`` runs every step of a subcarrier at a fixed time from its
+admission. A history of the last admissions, indexed by age in intervals,
+and a phase counter modulo II give each step its strobe and the state slot
+and PRB slot it works on. Nothing is tagged through the slices. The engine
+shares one scale unit, one dot-product unit and one division unit among all
+steps and subcarriers. The diagonal unit has a division unit of its own.
+
+The scale unit forms :math:`\mathrm{sat}_{18}(v \cdot m \cdot 2^e)` on the 16
+real elements of a vector, with one (m, e) per layer, and then adds the result
+to an addend or subtracts it, with or without sat16. The same unit forms
+:math:`W + \mathrm{rnd}(S_A \cdot p, 16)` as scale(p, S_A, -16), which never
+saturates. It clamps exponents above 3 to 3, which is exact because every
+quotient with e > 3 has m ≥ 2^15, so its product is 0 or saturates either way.
+The dot-product unit multiplies a 16-bit vector by a 27-bit one and sums the
+16 products exactly in 48 bits.
+
+Results that later steps need are held in small banks. Each bank is loaded by
+one kind of step, and the schedule check below covers its hold time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - loaded by
+     - held for
+   * - w (16 x 27 bits)
+     - σ²p step, W + rnd(S_A p, 16)
+     - γ and the r update
+   * - p hold
+     - the p read of the σ²p step
+     - γ
+   * - z
+     - Jacobi step
+     - ρ, the p update, and the write of p0
+   * - update register
+     - r, x and p updates
+     - the memory write and, for r, the Jacobi step
+   * - α hold
+     - α leaving the division unit
+     - the x update
+   * - ρ (8 entries, by state slot mod 8)
+     - ρ0 and each ρ of the iterations
+     - α and β
+   * - S_A (8 entries, by state slot mod 8)
+     - admission
+     - every σ²p step
+
+The diagonal word keeps the Jacobi code c = 0 for ZERO, which no D can give,
+because its exponent is at most 7.
+
+Pipelines
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - stages
+     - work per stage
+   * - memory read
+     - 2
+     - macro, read register in ``cgd_state_ram``
+   * - uplink (``cgd_ul``)
+     - 2
+     - station register, four-way sum
+   * - scale unit
+     - 4
+     - operand register, byte products, sum with the rounding constant and
+       shift by whole bytes, last shift with sat18, combine with sat16
+   * - dot-product unit
+     - 4
+     - operand register, byte products, sums of four, total
+   * - division unit
+     - 7
+     - leading-zero count and normalization, then 17 quotient bits in six
+       stages of restoring division (three bits a stage)
+   * - diagonal
+     - 1 + 7
+     - per quotient: operand stage (D = N + S_D or 4N), division; 16
+       quotients issued on consecutive cycles
+
+``cgd_ul`` takes the uplink as packed vectors: ``ul_valid[3:0]``,
+``ul_kind[7:0]`` and ``ul_data[1535:0]``, with slice s in bit s, bits
+[2s+1:2s] and bits [384s+383:384s]. It adds the same 24-bit fields for all
+kinds, signed for A-products and the matched filter and unsigned for norms.
+
+Loop
+~~~~
+
+An iteration starts with the read of p two cycles before its broadcast at
+B = Q + kP. The table gives the loop of the present constants
+(``SLICE_LAT`` = 27), which is the time from that read to the write of the
+next p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time from B
+     - step
+   * - -2
+     - read p for the broadcast
+   * - 0
+     - DIR enters ``cgd_dl``
+   * - 26, 28
+     - read p, σ²p step in the scale unit
+   * - 31
+     - W leaves ``cgd_ul``, w = W + rnd(S_A p, 16)
+   * - 32
+     - γ in the dot-product unit
+   * - 36
+     - α in the division unit
+   * - 43
+     - r update
+   * - 47
+     - Jacobi step on the new r
+   * - 51
+     - ρ of the new r and z
+   * - 55
+     - β in the division unit
+   * - 62
+     - p update
+   * - 66
+     - write of the new p
+
+The loop latency is 68 cycles, against the bound of 112. It leaves room for
+the turnaround, so P = Q = 80. The x update runs at B + 49, off the loop, and
+the last iteration does only the steps up to it. ``loop_cycles`` is the
+difference of a free-running counter between the steepest-descent read of p
+and the write of p1, taken from the memory requests.
+
+Two steps may wait for a free slot in their unit or memory. The Jacobi step,
+the x update and the p update each take the smallest pad that keeps every
+resource and bank free of collisions, the loop's pads first. A check in
+``cgd_cg`` finds the pads when the design is elaborated and fails if there are
+none. At ``SLICE_LAT`` = 27 only the x update waits, by one cycle.
+
+Access table
+~~~~~~~~~~~~
+
+Times are from admission, for SD, CG1 and CG2, with P = Q = 80 and
+``SLICE_LAT`` = 27. The model's table holds the same rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - access
+     - matched filter
+     - SD, CG1, CG2
+   * - ``cgd_dl``
+     - DIR
+     -
+     - 80, 160, 240
+   * - p memory
+     - read for the broadcast
+     -
+     - 78, 158, 238
+   * -
+     - read for σ²p and γ
+     -
+     - 106, 186, 266
+   * -
+     - read for the x update
+     -
+     - 127, 207, 287
+   * -
+     - read for the p update
+     -
+     - 140, 220
+   * -
+     - write of p0, p1, p2
+     - 53
+     - 146, 226
+   * - r memory
+     - write of r0
+     - 32
+     -
+   * -
+     - reads of r0 for z0 and ρ0
+     - 47, 51
+     -
+   * -
+     - read for the r update
+     -
+     - 124, 204
+   * -
+     - write of the new r
+     -
+     - 127, 207
+   * -
+     - read of the new r for ρ
+     -
+     - 129, 209
+   * - x memory
+     - read
+     -
+     - 210, 290
+   * -
+     - write of x1, x2, x3
+     -
+     - 133, 213, 293
+   * - diagonal memory
+     - write
+     - 57
+     -
+   * -
+     - read for the Jacobi step
+     -
+     - 125, 205
+   * - scale unit
+     - Jacobi step for z0
+     - 49
+     -
+   * -
+     - σ²p
+     -
+     - 108, 188, 268
+   * -
+     - r update
+     -
+     - 123, 203
+   * -
+     - Jacobi step
+     -
+     - 127, 207
+   * -
+     - x update
+     -
+     - 129, 209, 289
+   * -
+     - p update
+     -
+     - 142, 222
+   * - dot-product unit
+     - ρ0
+     - 53
+     -
+   * -
+     - γ
+     -
+     - 112, 192, 272
+   * -
+     - ρ
+     -
+     - 131, 211
+   * - division unit (CG)
+     - α
+     -
+     - 116, 196, 276
+   * -
+     - β
+     -
+     - 135, 215
+   * - division unit (diagonal)
+     - Jacobi of layers 0 to 7, then SINR of layers 0 to 7
+     - 34 to 49
+     -
+
+The matched filter's b leaves ``cgd_ul`` at t = 31 and the norms at t = 32.
+``done_valid`` is the cycle of the x3 write, t = 293. An output read is
+granted in any cycle without a scheduled access to its memory, and its word
+comes with ``xo_rvalid`` or ``do_rvalid`` two cycles after the grant.
+
+Top control
+-----------
+
+The scheduler keeps a phase counter modulo II from the end of the core reset.
+It decides about one subcarrier per interval, 14 cycles before the interval
+boundary, and the boundary is t = 0 of the subcarrier it admits. The
+decision uses only registers, so the y-buffer read and the ready lines that
+depend on it are also driven from registers.
+
+.. list-table:: Admission timing
+   :header-rows: 1
+
+   * - t
+     - event
+   * - -14
+     - decision (the four admission conditions); ring pointers advance
+   * - -11 to -4
+     - y-buffer burst, read j on both macros at ``{slot, j}``, and
+       ``rx_tready`` low
+   * - -9 to -2
+     - YSMP beat j enters ``cgd_dl`` (slice j/2, group j mod 2)
+   * - -4
+     - the y-buffer slot is released
+   * - 0
+     - MFST enters ``cgd_dl``, ``adm_valid`` to the CG engine
+   * - Q + 2P + DL_LAT + SLICE_LAST_READ + 1
+     - the PRB slot is freed, if this was the PRB's 12th subcarrier
+
+Read j gives antennas 8j to 8j+7, which macro 0 (groups 2j) and macro 1
+(groups 2j+1) hold side by side, so the read word is the YSMP data unchanged.
+The YSMP beats of a subcarrier reach the pins from t = -7 to t = 0, after the
+previous matched filter's last y read (t = DL_LAT + SLICE_LAST_READ - II,
+which is -41) and before its own MFST (t = 2). The
+burst and the scheduled downlink beats are listed in the access table of the
+model (resources ``ybuf`` and ``dl_sched``, the shared register of
+``cgd_dl`` for DIR, MFST and YSMP).
+
+PRB slots are freed one cycle after the CG2 pass of the PRB's last
+subcarrier has made its last channel read, at t = 264 with the present
+constants. The next PRB of the ring is twelve intervals later, so a single
+timer serves the ring.
+
+Streams
+~~~~~~~
+
+Both input streams take a beat into a port register, and all further logic
+works from that register. Because ``tready`` is itself a register, one beat
+can be on its way while ``tready`` is decided for the next cycle. Each input
+therefore asks for room for two beats at the end of a PRB or subcarrier.
+
+* ``cgd_chan_in`` holds a PRB slot before it accepts the PRB's first beat and
+  takes the next one as soon as the last beat arrives, if one is free. It
+  also drops ``chan_tready`` while its row register is full, so it takes at
+  most three beats in four cycles, far above the need of one PRB in 768
+  cycles. A PRB is marked resident when its 64th row has entered
+  ``cgd_dl``.
+* ``cgd_rx_in`` writes word g of a subcarrier (antennas 4g to 4g+3) into
+  macro g mod 2 at ``{slot, g div 2}``. A word whose write meets the burst
+  waits in the write register. At most one does, because ``rx_tready`` is low
+  in the eight read cycles. A subcarrier counts as present once its last word
+  is in the macro, and the frame flag of its first beat is kept per slot.
+* ``cgd_eq_out`` reads x and the diagonal word of the oldest finished slot,
+  keeps the eight SINR fields and sends eight beats. The output register
+  reloads in the cycle in which its beat is taken, so ``eq_tready`` reaches
+  only the register's enable. The state slot is released one cycle after the
+  eighth beat has been taken.
+
+Settings crossing implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side keeps a pending flag. It is set on a write to ``SIGMA2_A`` or
+``SIGMA2_D``, by the APB reset, and in every cycle in which the core is seen
+in reset. A transfer starts when the flag is set, no transfer is in flight,
+the core is seen out of reset, and the core has been seen to see the APB side
+out of reset. For the last condition the core sends its synchronized view of
+the APB reset back through a second synchronizer, and the APB side waits for
+this echo to rise and fall after its own reset. Without it, a toggle sent just
+after the APB reset could reach the core while the core still ignores the
+request line, and the word would be lost. The word is loaded into the send
+register one pclk cycle before the toggle flips.
+
+The core's acknowledge follows the synchronized request in every cycle. The
+word is taken into the settings register, and the valid flag set, only in a
+cycle in which the request differs from the acknowledge and neither reset is
+seen. A request seen during either reset is therefore dropped, and the current
+toggle becomes the reference. A transfer dropped at the start of a core reset
+is sent again, because the pending flag is set while the core is seen in
+reset. ``STATUS[0]`` is the pending flag or a transfer in flight, so it reads
+1 during a core reset.
+
+``adm_sigma_a`` and ``adm_sigma_d`` are the core's settings register in the
+cycle of ``adm_valid``. A word taken in that cycle applies from the next
+admission.
+
+``MEASURE`` is requested by the APB side with a second toggle. The core loads
+``{count, loop_cycles}`` into a hold register and answers. The hold register
+has no reset and changes only when the core answers, which it does only out of
+reset. The APB side copies it when the answer arrives and requests again at
+once. The first answer after an APB reset is not copied, because the hold
+register may not yet have been loaded.
+
+Reset length check
+~~~~~~~~~~~~~~~~~~
+
+The reset state of each domain is a register (the synchronizer output
+registered once) before it crosses. Its high time equals the low time of the
+reset pin to within one cycle, because both edges pass the same two flops.
+
+* ``rst_n`` low for 4 pclk cycles gives about 4 pclk cycles of core reset
+  state, which the APB side's synchronizer samples on at least three edges.
+  The APB side then sends the word again when the core leaves reset.
+* ``presetn`` low for 4 pclk cycles gives 40 ns of APB reset state, or 56 clk
+  cycles, which the core sees for certain.
+* A core reset of that length cannot start and end inside one measurement
+  answer. The APB side copies the hold register within about three pclk
+  cycles of an answer, and the next load needs a new request or a core reset
+  of at least 4 pclk cycles.
+* Every valid bit of the core resets synchronously, so work in flight (up to
+  the PRB release timer of 264 cycles) is cleared in the first reset cycle.

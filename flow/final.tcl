@@ -1,0 +1,30 @@
+set clock_tree_built 1
+source flow/load.tcl
+
+# FILL
+# Fillers carry only the rails; decap cells after routing could break spacing to wires.
+filler_placement $fill_cells
+global_connect
+check_placement
+check_routed_wiring
+
+# VIEWS
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+save_stage 11_final
+write_verilog $out_dir/11_final.v
+write_layout_gds $platform_dir/KLayout/asap7.lyt \
+  [lmap vt $flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }] \
+  {fakeregfile.*} $out_dir/11_final.gds
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_clock_skew
+report_check_types -max_slew -max_capacitance -violators
+stage_report 11_final
+
+# DROP ESTIMATE
+# The block is fed at its M6 pins, as the top's grid will feed it.
+set_pdnsim_net_voltage -net VDD -voltage $supply_volts
+set_pdnsim_net_voltage -net VSS -voltage 0
+analyze_drop_at_pins VDD fast
+analyze_drop_at_pins VSS fast
