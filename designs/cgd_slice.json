@@ -36,7 +36,10 @@
     "plusargs": [
       "+test=basic",
       "+test=wrap",
-      "+test=gaps +seed=1"
+      "+test=gaps +seed=1",
+      "+test=tight",
+      "+test=random +seed=2",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -153,22 +153,44 @@ Test plan
      - ``top_strong`` (column norms that wrap)
      - all outputs against the frozen ``eq.hex``
      - frozen 24-bit norm accumulator
+   * - ``ring_reset``
+     - ``top_workload`` as 2 frames; the ring full with PRBs 0 to 7 and the
+       first beat of PRB 8 waiting, the receive sender 13 beats into
+       subcarrier 12 (PRB 1); ``rst_n`` alone for 40 ns, then both senders
+       carry on from where they were
+     - the ring and sender state at the reset; the outputs after it are
+       exactly those of frame 1 from its subcarrier 0
+     - the rule of the interface document's section "Frames" with the ring
+       full, R8
 
 Slice testbench
 ---------------
 
 ``tb/cgd_slice_tb.sv`` holds one ``cgd_slice`` as ``dut`` at 0.709 ns with a
 synchronous reset. It sends the commands of ``cmds.hex`` in order under the
-slice's rules. Pass commands are at least S cycles apart, and the gaps vary
-(16, 16, 17, 21, 16, 30, 19, 16, 48, 23 cycles). A YSMP beat comes at the
-earliest ``SLICE_LAST_READ`` - 1 = 20 cycles after the previous MFST, because
-it changes the y registers for reads two cycles after the pins. A CHAN beat comes more than
-``SLICE_LAST_READ`` cycles after the last pass on its slot. Otherwise CHAN
-beats are back to back. Every uplink beat is checked for kind and data
-against ``ul.hex``, in order. The latency from a DIR or MFST at the input pins
-to its beat at the output pins must be constant and equal ``SLICE_LAT``, and a
-norm beat must follow its matched-filter beat by one cycle. The bench prints
-``FIGURE slice_latency``.
+slice's rules. Pass commands are at least S cycles apart. The gaps follow a
+fixed pattern (16, 16, 17, 21, 16, 30, 19, 16, 48, 23 cycles), are random
+(16 to 40 cycles), or are all exactly S where the rules allow it (tight). A
+YSMP beat comes at the earliest ``SLICE_LAST_READ`` - 1 = 20 cycles after the
+previous MFST, because it changes the y registers for reads two cycles after
+the pins. A CHAN beat comes more than ``SLICE_LAST_READ`` cycles after the
+last pass on its slot. Otherwise CHAN beats are back to back. Every uplink
+beat is checked for kind and data against ``ul.hex``, in order. The latency
+from a DIR or MFST at the input pins to its beat at the output pins must be
+constant and equal ``SLICE_LAT``, and a norm beat must follow its
+matched-filter beat by one cycle. The bench prints ``FIGURE slice_latency``
+and counts the pass pairs that ran exactly S apart, by kind.
+
+The reset run lowers ``rst_n`` in the middle of the traffic. The monitor
+follows the reset rule of the specification (section "Slice interface and
+commands"): when it first samples ``rst_n`` low at edge E, it drops every
+expected beat that would reach the pins at edge E + 2 or later, and a beat
+still due at E + 1 must arrive. The bench sends no command while ``rst_n`` is
+low after E or in the first cycle with ``rst_n`` high, sends the next pass in
+the cycle after that, and fails itself if a reset finds no pass in flight or
+if a matched filter follows a reset without new YSMP beats for both groups.
+The channel store is not written again, so the later passes also check that
+it keeps its rows.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +207,23 @@ norm beat must follow its matched-filter beat by one cycle. The bench prints
    * - ``gaps``
      - ``slice_basic`` with random gaps on every command, ``+seed``
      - fixed latency under any spacing
+   * - ``tight``
+     - ``slice_random``, every pass S after the one before where the rules
+       allow (107 DIR-DIR, 47 DIR-MFST, 47 MFST-DIR and 10 MFST-MFST pairs);
+       fails if a pair of kinds never ran exactly S apart
+     - all eight PRB slots and every change of slot, the direction held at
+       the input against the next DIR, the low bits of the forward products
+   * - ``random``
+     - ``slice_random`` with random gaps, ``+seed=2``
+     - the same case under other spacings
+   * - ``reset``
+     - ``slice_basic`` with three resets: one cycle long, falling 26 cycles
+       after an MFST (its sums beat leaves, its norm beat and the DIR behind
+       it do not); three cycles from the edge of a DIR command; eight cycles
+       in the middle of an A-product. Each is followed by a pass in the first
+       cycle that the slice takes.
+     - a reset in flight, a pass right after a reset, 4 beats dropped and
+       every later beat exact
 
 Four-state reset simulation
 ---------------------------
@@ -207,6 +246,7 @@ From the project root::
     tb/run.sh slice verilator
     tb/run.sh xprop
     tb/run.sh top verilator "+test=random_flow +seed=5"
+    tb/run.sh top both "+test=ring_reset"
 
 The script writes its file lists and logs to ``build/bench``. It runs the
 project's simulator through the hook ``tools/sim_run.sh`` (arguments: file
@@ -217,8 +257,9 @@ points a bench at another copy of the vectors.
 Results
 -------
 
-All figures below were taken with ``tb/run.sh top``, ``tb/run.sh slice`` and
-``tb/run.sh xprop`` on the first complete RTL.
+The figures below were taken with ``tb/run.sh top both``, ``tb/run.sh slice
+both`` and ``tb/run.sh xprop``, with the twelve top runs and six slice runs of
+the tables above given on the command line.
 
 .. list-table::
    :header-rows: 1
@@ -226,18 +267,15 @@ All figures below were taken with ``tb/run.sh top``, ``tb/run.sh slice`` and
    * - bench
      - Verilator
      - project's simulator
-   * - top, 11 runs
-     - all pass, 0.9 s of run time in all (build about 2 minutes)
-     - the bench's checks pass in every run, but every run fails on
-       assertions of ``cgd_chan_ram`` that fire in the first three clk edges,
-       before the reset has reached the slices
-   * - slice, 3 runs
-     - all pass, 0.03 s
-     - all pass
+   * - top, 12 runs
+     - all pass, 1.7 s of run time in all
+     - all pass, 7.0 s
+   * - slice, 6 runs
+     - all pass, 0.1 s
+     - all pass, 0.7 s
    * - four-state reset
      - not run
-     - fails: ``eq_tlast`` and ``eq_tuser`` are X after every reset until the
-       first output beat
+     - passes
 
 .. list-table::
    :header-rows: 1
@@ -268,34 +306,282 @@ Simulated length and Verilator run time of each top run:
      - run time
    * - ``workload``
      - 10,048
-     - 0.10 s
+     - 0.13 s
    * - ``chan_ahead``
      - 11,909
-     - 0.10 s
+     - 0.22 s
    * - ``eq_stall``
      - 15,055
-     - 0.13 s
+     - 0.17 s
    * - ``rx_pause``
      - 6,084
-     - 0.05 s
+     - 0.12 s
    * - ``random_flow`` (seed 1)
      - 5,393
-     - 0.05 s
+     - 0.12 s
    * - ``sigma``
      - 8,778
-     - 0.07 s
+     - 0.16 s
    * - ``core_reset``
      - 8,411
-     - 0.08 s
+     - 0.09 s
    * - ``apb_reset``
      - 6,536
-     - 0.05 s
+     - 0.06 s
    * - ``both_resets``
      - 8,665
-     - 0.08 s
+     - 0.12 s
    * - ``xfer_reset``
      - 14,420
-     - 0.12 s
+     - 0.20 s
    * - ``strong``
      - 3,729
-     - 0.03 s
+     - 0.06 s
+   * - ``ring_reset``
+     - 15,774
+     - 0.22 s
+
+The slice runs simulate 0.2 to 5 us each (``tight`` 3 us and ``random`` 5 us,
+the others under 0.4 us).
+
+The ``ring_reset`` check was tried once against a bench with a deliberate
+error, which expects the outputs after the reset to start at subcarrier 1 of
+the new frame. That bench fails at the first output after the reset, which
+carries ``eq_tuser`` and the values of subcarrier 0 of frame 1, and the true
+bench passes.
+
+Mutants
+-------
+
+The sign-off mutant analysis draws 30 mutants over all modules and 20 more in
+control logic for each level. Every survivor is answered with a test. Where no
+test can show one, because it changes no port in any cycle, the reason is
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before
+     - after
+   * - slice
+     - 27 of 30 and 14 of 20 caught
+     - 29 of 30 and 17 of 20 caught
+   * - top
+     - 29 of 30 and 17 of 20 caught (1 proved equivalent, 1 set aside)
+     - 29 of 30 and 17 of 20 caught, the same survivors
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 20
+     - ``u_ctrl.pipe_slot`` bit 2 stuck at 0, so the Hermitian read of slots
+       4 to 7 goes to slots 0 to 3
+     - ``tight``: ``slice_random`` uses all eight slots
+   * - 26
+     - bit 0 of the upper half product of H_Q and p_I stuck at 0 in
+       ``u_fwd``
+     - ``tight``: the bit weighs 2^6 in the forward sum and changes t only
+       where it moves the rounding, which the 155 random directions of
+       ``slice_random`` reach
+   * - 96, 100
+     - ``p_start`` stuck at 1 on every row, or in every cycle
+     - ``tight``: a DIR exactly S after another DIR changes the held
+       direction while row 15 of the first pass is on its way to the lanes
+   * - 104
+     - the slice never resets
+     - ``reset``: the passes in flight still send their beats
+
+For mutant 26 we checked the case against a copy of the forward array in
+Python, with one bit of one half product stuck at 0 or 1. Bits 0 to 7 of the
+four upper half products are seen in every lane, both ways. The lower half
+products add with weight 1, so their bits 0 to 3 move t only when a row's sum
+lies within a few units of a rounding step. The case misses 113 of those 512
+faults, and random directions cannot reach them in a short run.
+
+These slice survivors change no port in any cycle:
+
+* 3 and 93: the gate of the row counter is always open. The counter then also
+  counts while no pass is in progress. Every stage that its value reaches is
+  qualified by a valid bit, the macros' read enables stay low, and the next
+  pass command loads row 0. Only the macros' read address pins move while
+  their read enable is low. Those pins are outputs of the equivalence proof,
+  which cuts the macros out, so the tool cannot prove the mutants
+  equivalent.
+* 103 and 107: the accumulator gates of lanes 3 and 4 are closed during a
+  reset, unless a row is at the accumulators, and open in every cycle outside
+  it. The accumulators have no reset. Row 0 of every pass loads them afresh,
+  and the uplink register takes them only at row 15, so the loads between
+  passes are never seen. During a reset the uplink data register loads in
+  every cycle, so after a reset ``ul_data`` holds other stale sums until the
+  first beat. The specification leaves ``ul_data`` undefined while
+  ``ul_valid`` is 0, because the data banks have no reset and the valid bits
+  guard them.
+
+Top
+~~~
+
+The new ``ring_reset`` run leaves the same four survivors as before, and none
+of them changes a port of the top in any cycle.
+
+* 27: ``u_dl.row_stage_valid`` stuck at 1, so the station of the last channel
+  row writes that row again in every cycle without a beat of its own. It is
+  the latest write to that address, so the channel store never changes, and
+  the first row after a core reset replaces it before any pass reads the
+  slot that it writes. No port sees it.
+* 99: ``u_apb.busy`` left out of ``send_start``, so a settings transfer can
+  start while another is in flight. The core answers a toggle within three
+  clk cycles, far inside one pclk cycle, so it always takes a word that has
+  stopped changing. It ends with the last written pair either way, which the
+  interface allows for two writes that meet ("may or may not see the
+  first"), and ``STATUS[0]`` still falls only after the core has taken that
+  pair. The interlock matters for a word that changes while the core samples
+  it, which RTL simulation at these clocks cannot produce.
+* 103: ``ul_valid`` of ``u_slice2`` stuck at 1. ``cgd_ul`` takes the valid
+  and kind of a pass from slice 0 alone, so the valid of slice 2 only opens
+  its station gate, and the station then reloads the slice's held
+  ``ul_data``. No port of the top sees it. The slice bench catches the same
+  change: with it applied to a copy of ``cgd_slice_ctrl`` the ``basic`` run
+  fails at edge 10 on an uplink beat with no pass to answer.
+* 108: ``scale_valid`` stuck at 1, so the scale unit also runs in cycles
+  without a step, on the operands of a p update, and reloads the update
+  register. Every reader of that register (the r, x and p writes and the
+  Jacobi step) takes it in the cycle in which its step's result arrives,
+  because the Jacobi pad is 0 at ``SLICE_LAT`` = 27. The extra loads are never
+  read.
+
+Netlist checks
+--------------
+
+Equivalence
+~~~~~~~~~~~
+
+``make slice-equiv`` proves the slice's final netlist (``11_final.v``, with
+the scan flops swapped and stitched) equal to the RTL. The reference is
+written from the RTL without ``scan_out``, which the RTL ties low, and the
+netlist is copied without ``scan_out`` and without fillers and taps, which have
+no pins. ``scan_en`` is held at 0, so only functional mode is compared; shift
+mode is the scan run's job. The register files are compared at their pins, and
+the stages that synthesis writes guide the search. The job runs in the
+resolved build folder (``build/cgd_slice/equiv``) with a budget of 1800 s.
+Only a proof passes: a difference and no answer both fail the target.
+
+On the current layout the proof covers 387 outputs, 876 macro pins and 7,862
+registers, and takes 19 s. A copy of the netlist with one AND2 turned into an
+OR2 fails with a difference at ``ul_data[0]``.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan/cgd_slice_scan_tb.sv`` runs the final netlist in the project's
+simulator, in four states from X, with cell models written from the kit's
+Liberty, ``tb/cells/ICGx1_ASAP7_75t_L.sv`` and the register-file model.
+``scan_en`` is 1 throughout and each chain takes its own random pattern. The
+bench is given each chain's length from the stitch stage's log. The scan flop
+has only QN, so a chain of N flops returns its pattern N edges later, inverted
+when N is odd. The first 256 bits out of every ``scan_out`` must be known and
+equal to the pattern. ``make slice-scan-sim`` runs it; a run passes when it
+exits 0 and its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - at ``scan_out``
+   * - 0
+     - 980
+     - the pattern
+   * - 1 to 7
+     - 981
+     - the pattern inverted
+
+A copy of the netlist with the SI pins of two flops swapped fails on chains 2
+and 4.
+
+Flow check
+----------
+
+``flow/check_flow.py --level slice`` reads the logs and reports that each
+stage leaves in ``build/cgd_slice`` (``make slice-flow-check``). A missing log
+or report, a stage that did not write its DEF, an error line and a wanted line
+that does not parse all fail, and no pending row covers them. The other
+failures are items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fails on
+     - read from
+   * - ``unconstrained``
+     - any gap that check_setup finds (unconstrained endpoint, missing port
+       delay, unclocked register, loop)
+     - ``11_final_setup.rpt``
+   * - ``unmatched``
+     - a constraint that names an object the design lacks
+     - the synthesis log and every stage's log
+   * - ``placement``
+     - a fault of check_placement, or no pass line after it in the final stage
+     - every stage's log
+   * - ``supply``
+     - a supply pin left open after global_connect, or a supply net whose
+       shapes are not all connected
+     - ``11_final.log``
+   * - ``wiring``
+     - an open or unrouted net in the wiring check
+     - ``11_final.log``
+   * - ``drc``
+     - violations after the last iteration of the detailed router, or in its
+       report
+     - ``10_detail_route.log``, ``10_detail_route_drc.rpt``
+   * - ``setup``, ``hold``
+     - negative slack in the last stage's figures; hold only from the clock
+       tree on, since it is repaired there
+     - the stage's ``.rpt``
+
+An item that is not met yet can be listed in ``signoff/pending`` as
+``cgd_slice:flow:ITEM reason``, or ``cgd_slice:flow:ITEM:STAGE reason`` for one
+stage, with ``*`` for any text. The check then prints it as pending and
+passes. A row that covers nothing fails, so that it is removed once the item is
+met. ``--through STAGE`` checks a level whose flow ends earlier, and names the
+items that it leaves unjudged. The tools' own log lines that the check reads
+are kept in ``tools/flow_messages.toml``.
+
+Continuous integration
+----------------------
+
+``.ci/run`` checks for the commands that CI needs and runs ``make ci``. Each
+step stops the run on a failure and prints its time. From an empty build on a
+clean clone the run took 13 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - unit tests (``python3 -m pytest -q tests``)
+     - 3 s
+   * - slice function (lock, design, bench, coverage, mutants)
+     - 116 s
+   * - top function (the same)
+     - 405 s
+   * - slice flow, synthesis to the final stage
+     - 120 s
+   * - flow check and floorplan check
+     - 8 s
+   * - slice early sign-off on ``7_place.def``
+     - 103 s
+   * - slice equivalence
+     - 30 s
+   * - slice scan shift
+     - 6 s
+
+The top's flow is not yet in CI, since its synthesis cannot read the slice's
+views.

@@ -173,7 +173,10 @@ def slice_commands(slots, passes):
         for index, row in enumerate(rows):
             commands.append((model.DL_CHAN, slot << 4 | index, model.pack_row(row)))
     for kind, slot, data in passes:
-        if kind == model.DL_MFST:
+        # a matched filter without samples reuses the y registers of the one before
+        if kind == model.DL_MFST and data is None:
+            commands.append((model.DL_MFST, slot, 0))
+        elif kind == model.DL_MFST:
             for group in range(2):
                 words = model.pack_complex(data[8 * group:8 * group + 8], model.SAMPLE_BITS)
                 commands.append((model.DL_YSMP, group, words))
@@ -246,6 +249,48 @@ def slice_wrap(out):
     slice_case(out, "wrap", slice_commands(slots, passes), eco=True)
 
 
+def slot_circuit(rng):
+    # a closed walk that takes every ordered pair of different slots once
+    pending = {slot: rng.sample([b for b in range(model.PRB_SLOTS) if b != slot], model.PRB_SLOTS - 1)
+               for slot in range(model.PRB_SLOTS)}
+    stack = [0]
+    walk = []
+    while stack:
+        slot = stack[-1]
+        if pending[slot]:
+            stack.append(pending[slot].pop())
+        else:
+            walk.append(stack.pop())
+    return walk[::-1]
+
+
+def slice_random(out):
+    rng = random.Random(2303)
+    slots = {slot: uniform_rows(rng) for slot in range(model.PRB_SLOTS)}
+
+    # Every slot follows every other four times, so each bit of the slot address rises
+    # and falls between passes, and the many directions reach the low product bits. A
+    # matched filter after another one may reuse its samples, which lets the two run at
+    # the minimum spacing.
+    passes = []
+    walk = [0] + [slot for _ in range(4) for slot in slot_circuit(rng)[1:]]
+    for slot in walk:
+        previous = passes[-1][0] if passes else None
+        if rng.random() < 0.35:
+            if previous == model.DL_MFST and rng.random() < 0.5:
+                samples = None
+            elif rng.random() < 0.3:
+                samples = extreme_samples(rng)
+            else:
+                samples = typical_samples(rng)
+            passes.append((model.DL_MFST, slot, samples))
+        elif rng.random() < 0.25:
+            passes.append((model.DL_DIR, slot, random_vector(rng, -4096, 4096)))
+        else:
+            passes.append((model.DL_DIR, slot, random_vector(rng)))
+    slice_case(out, "random", slice_commands(slots, passes))
+
+
 # CASES
 
 def generate(out):
@@ -256,6 +301,7 @@ def generate(out):
     top_case(out, "strong", seed=1003, prb_count=2, snr_db=15.0, gains=strong, eco=True)
     slice_basic(out)
     slice_wrap(out)
+    slice_random(out)
 
 
 def main():

@@ -20,11 +20,12 @@ case "$bench" in
   top)
     top=cgd_tb
     runs=("+test=workload" "+test=chan_ahead" "+test=eq_stall" "+test=rx_pause" "+test=random_flow +seed=1"
-          "+test=sigma" "+test=core_reset" "+test=apb_reset" "+test=both_resets" "+test=xfer_reset" "+test=strong")
+          "+test=sigma" "+test=core_reset" "+test=apb_reset" "+test=both_resets" "+test=xfer_reset" "+test=strong"
+          "+test=ring_reset")
     ;;
   slice)
     top=cgd_slice_tb
-    runs=("+test=basic" "+test=wrap" "+test=gaps +seed=1")
+    runs=("+test=basic" "+test=wrap" "+test=gaps +seed=1" "+test=tight" "+test=random +seed=2" "+test=reset")
     ;;
   xprop)
     top=cgd_xprop_tb

@@ -295,7 +295,7 @@ def test_top_case_formats():
 
 
 def test_slice_case_formats():
-    for name in ("basic", "wrap"):
+    for name in ("basic", "wrap", "random"):
         folder = CASES / f"slice_{name}"
         info = read_words(folder / "info.hex")
         commands = (folder / "cmds.hex").read_text().split()
@@ -314,6 +314,13 @@ def test_slice_case_formats():
                 assert word >> 192 & (2 ** 192 - 1) == 0
     basic = [int(line, 16) for line in (CASES / "slice_basic" / "cmds.hex").read_text().split()]
     assert sum(1 for w in basic if w >> 264 in (0, 3)) == 12
+
+    # the random case passes over every ordered pair of slots, on all eight
+    random_case = [int(line, 16) for line in (CASES / "slice_random" / "cmds.hex").read_text().split()]
+    slots = [w >> 256 & 7 for w in random_case if w >> 264 in (0, 3)]
+    assert set(zip(slots, slots[1:])) == {(a, b) for a in range(8) for b in range(8) if a != b}
+    written = {w >> 260 & 7 for w in random_case if w >> 264 == 2}
+    assert written == set(range(8))
 
 
 def test_vectors_reproduce(tmp_path):
