@@ -1,4 +1,7 @@
 source flow/platform.tcl
+if {[info exists ::env(LEVEL)]} {
+  source flow/$::env(LEVEL)/settings.tcl
+}
 
 set top $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
