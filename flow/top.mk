@@ -1,0 +1,76 @@
+# TOP
+# The slices enter as hardened blocks: their views come from the slice's build
+# (SLICE_DIR), and their RTL is left out of the top's synthesis.
+TOP := build/cgd_top
+SLICE_DIR ?= build/cgd_slice
+SLICE_VIEWS := $(SLICE_DIR)/cgd_slice.lef $(SLICE_DIR)/cgd_slice_SS.lib $(SLICE_DIR)/cgd_slice_TT.lib $(SLICE_DIR)/cgd_slice_FF.lib
+TOP_RTL := $(filter-out rtl/cgd_slice.sv,$(call design_files,designs/cgd_top.json))
+TOP_SDC := constraints/cgd_top.sdc
+TOP_FLOW := flow/load.tcl flow/platform.tcl flow/top/settings.tcl flow/top/band.tcl $(TOP_SDC)
+
+$(TOP):
+	mkdir -p $@
+
+$(TOP)/synth.sig: FORCE | $(TOP)
+	@$(SIGN) $@ $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS) tools/synth.tcl flow/platform.tcl flow/top/settings.tcl "text:$(TOOL_VERSIONS)"
+
+$(TOP)/synth.v: $(TOP)/synth.sig
+	LEVEL=top SLICE_DIR=$(SLICE_DIR) $(call synthesize,cgd_top,$(TOP),$(TOP_RTL),$(TOP_SDC))
+	@grep "FLOW-040" $(TOP)/synth.log
+
+# $(call top_stage,STAGE,SCRIPT,INPUT,ENVIRONMENT)
+define top_stage
+$(TOP)/$(1).sig: $(3) FORCE
+	@$(SIGN) $$@ $(3) $(TOP_FLOW) $(SLICE_VIEWS) flow/$(2).tcl "text:$(TOOL_VERSIONS)"
+
+$(TOP)/$(1).odb: $(TOP)/$(1).sig
+	$$(call place_and_route,top,$(TOP),$(1),$(2),$(TOP_SDC),SLICE_DIR=$(SLICE_DIR) $(4))
+	@grep -h "^OUTLINE\|^SLICE\|^MACRO\|^BAND\|^PINS\|^GRID\|^SCAN\|^FIGURES\|^M6 BAND\|^OVERFLOW" $(TOP)/$(1).log || true
+endef
+
+$(eval $(call top_stage,1_floorplan,top/floorplan,$(TOP)/synth.v,NETLIST=$(TOP)/synth.v))
+$(eval $(call top_stage,2_pins,top/pins,$(TOP)/1_floorplan.odb,IN_DB=$(TOP)/1_floorplan.odb))
+$(eval $(call top_stage,3_pdn,top/pdn,$(TOP)/2_pins.odb,IN_DB=$(TOP)/2_pins.odb))
+$(eval $(call top_stage,4_scan_swap,scan_swap,$(TOP)/3_pdn.odb,IN_DB=$(TOP)/3_pdn.odb))
+$(eval $(call top_stage,5_global_place,global_place,$(TOP)/4_scan_swap.odb,IN_DB=$(TOP)/4_scan_swap.odb))
+$(eval $(call top_stage,6_scan_stitch,top/scan_stitch,$(TOP)/5_global_place.odb,IN_DB=$(TOP)/5_global_place.odb))
+$(eval $(call top_stage,7_place,top/place,$(TOP)/6_scan_stitch.odb,IN_DB=$(TOP)/6_scan_stitch.odb))
+$(eval $(call top_stage,8_cts,cts,$(TOP)/7_place.odb,IN_DB=$(TOP)/7_place.odb))
+$(eval $(call top_stage,9_global_route,top/global_route,$(TOP)/8_cts.odb,IN_DB=$(TOP)/8_cts.odb))
+
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route-check top-drop top-early top-picture top-flat-timing
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/4_scan_swap.odb
+top-place: $(TOP)/7_place.odb
+top-cts: $(TOP)/8_cts.odb
+top-global-route: $(TOP)/9_global_route.odb
+
+# CHECKS
+# Overflow and the band's use of a global route of the placement, which is not kept.
+top-route-check: $(TOP)/7_place.odb
+	$(call place_and_route,top,$(TOP),route_check,top/route_check,$(TOP_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/7_place.odb)
+	@grep -h "^M6 BAND\|GRT-9038" $(TOP)/route_check.log | tail -3
+
+# Static drop at the bumps by the layout tool, and the bump points for power.sources.
+top-drop: $(TOP)/7_place.odb
+	$(call place_and_route,top,$(TOP),drop_check,top/drop_check,$(TOP_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/7_place.odb)
+	@grep -h "^BUMPS\|Percentage drop" $(TOP)/drop_check.log
+
+top-early: $(TOP)/7_place.odb
+	signoff run signoff/cgd_top.toml --early $(TOP)/7_place.def --out build/signoff_early_top
+
+top-picture: $(TOP)/7_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/7_place.def PICTURE=$(TOP)/7_place.png RESOLUTION=0.25 \
+	  LEFS="$(SLICE_DIR)/cgd_slice.lef" openroad -exit -no_splash flow/top/picture.tcl
+
+# Flat timing of both levels, after both sign-off runs have written their final
+# netlists and parasitics; one session for each mode.
+TOP_SIGNOFF ?= build/signoff/cgd_top
+SLICE_SIGNOFF ?= build/signoff/cgd_slice
+top-flat-timing:
+	for mode in func shift; do \
+	  FLAT_MODE=$$mode OUT_DIR=$(TOP)/flat_timing TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) \
+	    $(PNR) -threads $(THREADS) -exit -no_splash -log $(TOP)/flat_timing_$$mode.log flow/flat_timing.tcl > /dev/null 2>&1 \
+	    || { grep -h "^FLAT\|ERROR\|^Error" $(TOP)/flat_timing_$$mode.log | tail -5; exit 1; }; \
+	  grep -h "^FLAT" $(TOP)/flat_timing_$$mode.log; \
+	done

@@ -1,0 +1,193 @@
+source flow/load.tcl
+
+# OUTLINE
+# The core is one slice tall. Its width is the four slices, the two channels and
+# the centre strip, which holds the top's cells, taps and macros at the strip's
+# utilization. Flops count at the size of the scan flops that replace them.
+set db [ord::get_db]
+proc um {value} { expr {$value / double($::dbu)} }
+proc um2 {master} { expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)} }
+
+set slice [$db findMaster $slice_master]
+set slice_width [um [$slice getWidth]]
+set slice_height [um [$slice getHeight]]
+
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $slice_master} continue
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [um2 $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [um2 $master]}]
+  set scan_index [lsearch -exact $scan_pairs [$master getName]]
+  if {$scan_index >= 0 && $scan_index % 2 == 0} {
+    set scan_master [$db findMaster [lindex $scan_pairs [expr {$scan_index + 1}]]]
+    set scan_growth [expr {$scan_growth + [um2 $scan_master] - [um2 $master]}]
+  }
+}
+
+set core_height $slice_height
+set core_rows [expr {round($core_height / $row_height)}]
+set tap_area [um2 [$db findMaster $tap_master]]
+set strip_width [expr {($cell_area + $scan_growth + $macro_area) / ($strip_utilization * $core_height)}]
+foreach pass {1 2 3} {
+  set taps [expr {$core_rows * (2 + ceil($strip_width / $tap_distance))}]
+  set strip_width [expr {($cell_area + $scan_growth + $taps * $tap_area + $macro_area) / ($strip_utilization * $core_height)}]
+}
+set strip_width [expr {ceil($strip_width / $outline_step) * $outline_step}]
+if {[info exists ::env(STRIP_WIDTH)]} {
+  set strip_width $::env(STRIP_WIDTH)
+}
+set die_width [expr {2 * $core_margin_x + 4 * $slice_width + 2 * $channel_width + $strip_width}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "OUTLINE cells %.1f scan %.1f taps %.1f macros %.1f um2; strip %.3f um at %.2f; slice %.3f x %.3f um; die %.3f x %.3f um, %.2f to 1" \
+  $cell_area $scan_growth [expr {$taps * $tap_area}] $macro_area $strip_width $strip_utilization \
+  $slice_width $slice_height $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SLICES
+# West to east: u_slice0, channel, u_slice1, strip, u_slice2, channel, u_slice3.
+# The eastern pair is mirrored so that every slice's pin edge faces the strip.
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_y1 [expr {$core_y0 + $core_height}]
+set strip_x0 [expr {$core_x0 + 2 * $slice_width + $channel_width}]
+set strip_x1 [expr {$strip_x0 + $strip_width}]
+set slice_x [list $core_x0 [expr {$core_x0 + $slice_width + $channel_width}] \
+  $strip_x1 [expr {$strip_x1 + $slice_width + $channel_width}]]
+foreach name $slice_instances x $slice_x orient $slice_orients {
+  place_macro -macro_name $name -location [list $x $core_y0] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "SLICE %s %s at %.3f %.3f" $name $orient $x $core_y0]
+}
+
+# ROWS
+# Cells go only into the strip: the channels stay plain and the slices are full.
+set site [[lindex [$block getRows] 0] getSite]
+set site_count [expr {round($strip_width / $site_width)}]
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set name [$row getName]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {round($strip_x0 * $dbu)}] [lindex $origin 1] \
+    $orient HORIZONTAL $site_count [$site getWidth]
+}
+
+# STRIP MACROS
+# Each macro is moved so that its pins sit on the tracks that reach them: M4
+# tracks for an upright macro, M5 tracks for one turned by 90 degrees.
+proc macros_of {master_name patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc place_on_tracks {inst x y orient} {
+  global block dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set box [$iterm getBBox]; break }
+  }
+  if {$orient in {R0 MY MX R180}} {
+    set layer M4
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$grid getGridPatternY 0] origin count step
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set layer M5
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$grid getGridPatternX 0] origin count step
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set shift [expr {($origin - $centre) % $step}]
+  if {$shift > $step / 2} { set shift [expr {$shift - $step}] }
+  if {$layer eq "M4"} {
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) + $shift}]
+  } else {
+    $inst setLocation [expr {round($x * $dbu) + $shift}] [expr {round($y * $dbu)}]
+  }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "MACRO %s %s at %.3f %.3f, pins moved %.3f um onto %s tracks" \
+    [$inst getName] $orient [um [$box xMin]] [um [$box yMin]] [um $shift] $layer]
+}
+
+# State memories: two columns, pin edges inward. In each column one memory stands
+# on the core's south edge and the other below the y buffer, with room for the
+# buffer's pins, so that the band's buses cross the strip between them.
+set state [$db findMaster $state_master]
+set state_width [um [$state getWidth]]
+set state_height [um [$state getHeight]]
+set ybuf_depth [um [[$db findMaster $ybuf_master] getWidth]]
+set north_y [expr {$core_y1 - $ybuf_depth - $ybuf_clearance - $state_height}]
+set west_x [expr {$strip_x0 + $station_room * $strip_width}]
+set east_x [expr {$strip_x1 - $station_room * $strip_width - $state_width}]
+foreach column [list [list $state_west $west_x MY] [list $state_east $east_x R0]] {
+  lassign $column patterns x orient
+  set insts [macros_of $state_master $patterns]
+  if {[llength $insts] != 2} { error "expected two state memories for {$patterns}, found [llength $insts]" }
+  place_on_tracks [lindex $insts 0] $x $north_y $orient
+  place_on_tracks [lindex $insts 1] $x $core_y0 $orient
+}
+
+# y buffer: along the north edge, centred on the strip, turned to face south.
+set ybuf [$db findMaster $ybuf_master]
+set ybuf_length [um [$ybuf getHeight]]
+set insts [macros_of $ybuf_master $ybuf_order]
+if {[llength $insts] != 2} { error "expected two y-buffer macros, found [llength $insts]" }
+set x [expr {($strip_x0 + $strip_x1 - 2 * $ybuf_length - $ybuf_gap) / 2}]
+foreach inst $insts {
+  place_on_tracks $inst $x [expr {$core_y1 - $ybuf_depth}] $ybuf_orient
+  set x [expr {$x + $ybuf_length + $ybuf_gap}]
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PIN ESCAPE
+# A state memory has a pin on every M4 track of its pin edge. The rows in front
+# of that edge, beyond the halo, take cells only at half density, so that the
+# pins' wires and the buses that pass the column share the room.
+# The area starts behind the end caps, on the sites.
+set cap_width [um [[$db findMaster $tap_master] getWidth]]
+proc on_sites {x direction} {
+  global strip_x0 site_width
+  set sites [expr {($x - $strip_x0) / $site_width}]
+  set sites [expr {$direction > 0 ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+  expr {$strip_x0 + $sites * $site_width}
+}
+foreach inst [macros_of $state_master [concat $state_west $state_east]] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[on_sites [expr {[um [$box xMax]] + $macro_halo}] 1] + $cap_width}]
+    set x1 [expr {$x0 + $pin_clearance}]
+  } else {
+    set x1 [expr {[on_sites [expr {[um [$box xMin]] - $macro_halo}] -1] - $cap_width}]
+    set x0 [expr {$x1 - $pin_clearance}]
+  }
+  create_blockage -region [list $x0 [um [$box yMin]] $x1 [um [$box yMax]]] -max_density $pin_density
+}
+
+# M6 BAND
+set band_low [expr {$core_y0 + $band_low_share * $slice_height}]
+set band_high [expr {$core_y0 + $band_high_share * $slice_height}]
+puts [format "BAND %s from %.3f to %.3f um; strip from %.3f to %.3f um" $band_layer $band_low $band_high $strip_x0 $strip_x1]
+
+save_stage 1_floorplan

@@ -1,0 +1,24 @@
+source flow/load.tcl
+source flow/top/band.tcl
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 with the band's adjustments; M8 and M9 hold only the supplies.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_layer_adjustments
+global_route -guide_file $out_dir/9_global_route.guide \
+  -congestion_report_file $out_dir/9_global_route_congestion.rpt -verbose
+report_band $out_dir/9_global_route.guide
+
+# REPAIR ON ROUTES
+set ::clock_tree_built 1
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out_dir/9_global_route_congestion_final.rpt
+
+estimate_parasitics -global_routing
+stage_report 9_global_route
+save_stage 9_global_route

@@ -1,0 +1,106 @@
+source flow/load.tcl
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRIP EDGES
+proc edge_of {name side} {
+  set box [[$::block findInst $name] getBBox]
+  expr {($side eq "east" ? [$box xMax] : [$box xMin]) / double($::dbu)}
+}
+set strip_x0 [edge_of [lindex $slice_instances 1] east]
+set strip_x1 [edge_of [lindex $slice_instances 2] west]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+# The rows keep the macros' halo from the slices, and M5 starts over them.
+set m5_first [expr {$strip_x0 + $macro_halo + $m5_offset - $core_x0}]
+set m5_count [expr {int(floor(($strip_x1 - $strip_x0 - 2 * $macro_halo - $m5_offset - 2 * $m5_width - $m5_spacing) / $m5_pitch)) + 1}]
+
+# CORE GRID
+# Rails, M5 and M6 serve the strip's rows, with M5 in two sets half a pitch
+# apart, as in the slice, so that no rail runs more than 1.35 um to a strap.
+# M7 runs over the whole die, so that it also lands on the slices' M6 pins,
+# and M8 and M9 carry the current from the bumps.
+define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset $m5_first -number_of_straps $m5_count
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset [expr {$m5_first + $m5_pitch / 2}] -number_of_straps [expr {$m5_count - 1}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# MACRO GRIDS
+# The slices take the M7 straps on their M6 pins. The state memories have their
+# supplies on M4 stripes along their length, which the M5 straps cross; the y
+# buffer is turned, so its M4 stripes run north and south and M6 crosses them.
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+define_pdn_grid -name state -macro -cells $state_master -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid state -layers {M4 M5}
+define_pdn_grid -name ybuf -macro -cells $ybuf_master -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid ybuf -layers {M4 M6}
+
+pdngen
+
+# M6 ONLY IN THE STRIP
+# pdngen draws M6 across the whole core. Outside the strip it would take the
+# slices' band and the channels, so each strap is cut back to the strip, less a
+# margin at each edge where the band's wires come down to the stations, and the
+# vias that stood on the removed pieces go with them.
+set m6 [$tech findLayer M6]
+set keep_x0 [expr {round(($strip_x0 + $m6_inset) * $dbu)}]
+set keep_x1 [expr {round(($strip_x1 - $m6_inset) * $dbu)}]
+set removed {}
+set trimmed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+      if {[$box xMin] >= $keep_x0 && [$box xMax] <= $keep_x1} continue
+      if {[$box xMin] < $keep_x0} { lappend removed [list [$box xMin] [$box yMin] [expr {min($keep_x0, [$box xMax])}] [$box yMax]] }
+      if {[$box xMax] > $keep_x1} { lappend removed [list [expr {max($keep_x1, [$box xMin])}] [$box yMin] [$box xMax] [$box yMax]] }
+      if {[$box xMax] > $keep_x0 && [$box xMin] < $keep_x1} {
+        odb::dbSBox_create $swire $m6 [expr {max($keep_x0, [$box xMin])}] [$box yMin] \
+          [expr {min($keep_x1, [$box xMax])}] [$box yMax] [$box getWireShapeType]
+      }
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+}
+set dropped 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {[$via getBottomLayer] ne $m6 && [$via getTopLayer] ne $m6} continue
+      foreach piece $removed {
+        lassign $piece x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          odb::dbSBox_destroy $box
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+}
+puts [format "GRID M6 cut back to %.3f .. %.3f um: %d straps, %d vias removed" \
+  [expr {$keep_x0 / double($dbu)}] [expr {$keep_x1 / double($dbu)}] $trimmed $dropped]
+
+save_stage 3_pdn

@@ -1,0 +1,15 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram7_64x256.lef \
+               $platform/lef/fakeram_256x128.lef {*}$::env(LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# The supply straps would hide the cells, so the picture leaves them out.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  }
+}
+save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
