@@ -25,3 +25,19 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # $(call prove,JOB_FILE)
 prove = $(EQUIV) --config $(1)
+
+# $(call prove_equal,DESIGN,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES,LIBERTY,CLOCKS,HELD_INPUTS,REMOVED_OUTPUTS)
+# The reference, the job file and the proof, by tools/equiv_run.sh.
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET ?= 1800
+prove_equal = DESIGN=$(1) WORK=$(2) NETLIST=$(3) STAGES=$(4) RTL_FILES="$(5)" LIBS="$(6)" CLOCKS="$(7)" \
+  HOLD="$(8)" REMOVED="$(9)" THREADS=$(EQUIV_THREADS) BUDGET=$(EQUIV_BUDGET) tools/equiv_run.sh
+
+# $(call cell_models,OUT_FILE,LIBERTY)
+cell_models = $(SYNTH) models $(addprefix --lib ,$(2)) -o $(1) > $(1).log 2>&1 || { tail -5 $(1).log; exit 1; }
+
+# Gate-level runs: FILE_LIST TOP PLUSARGS...
+GATE_SIM := tools/gate_sim.sh
+
+# Commands that CI needs on the path.
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
