@@ -48,7 +48,7 @@ $(eval $(call slice_stage,9_global_route,global_route,$(SLICE)/8_cts.odb,IN_DB=$
 $(eval $(call slice_stage,10_detail_route,detail_route,$(SLICE)/9_global_route.odb,IN_DB=$(SLICE)/9_global_route.odb))
 $(eval $(call slice_stage,11_final,final,$(SLICE)/10_detail_route.odb,IN_DB=$(SLICE)/10_detail_route.odb))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-check slice-early slice-picture
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-check slice-early slice-picture slice-routed-picture slice-gatesim
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/4_scan_swap.odb
 slice-place: $(SLICE)/7_place.odb
@@ -56,12 +56,216 @@ slice-cts: $(SLICE)/8_cts.odb
 slice-route: $(SLICE)/10_detail_route.odb
 slice-final: $(SLICE)/11_final.odb
 
+# VIEWS FOR THE TOP
+# The abstract, one timing model a corner and the GDS, all from the routed layout.
+# Every model is written in a session with its corner alone.
+SLICE_VIEWS_SDC := constraints/cgd_slice_views.sdc
+SLICE_CORNERS := SS TT FF
+
+$(SLICE)/cgd_slice.lef: $(SLICE)/11_final.odb flow/slice/abstract.tcl flow/slice/settings.tcl
+	$(call place_and_route,slice,$(SLICE),abstract,slice/abstract,$(SLICE_VIEWS_SDC),IN_DB=$(SLICE)/11_final.odb)
+
+$(SLICE)/cgd_slice_%.lib: $(SLICE)/11_final.odb flow/slice/timing_model.tcl $(SLICE_VIEWS_SDC) flow/platform.tcl
+	$(call place_and_route,slice,$(SLICE),timing_model_$*,slice/timing_model,$(SLICE_VIEWS_SDC),IN_DB=$(SLICE)/11_final.odb VIEW_CORNER=$*)
+
+$(SLICE)/final.gds: $(SLICE)/11_final.odb
+	cp $(SLICE)/11_final.gds $@
+
+$(SLICE)/views.ready: $(SLICE)/cgd_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/cgd_slice_$(corner).lib) $(SLICE)/final.gds
+	touch $@
+
+.PHONY: slice-views
+slice-views: $(SLICE)/views.ready
+
 # CHECKS
 slice-check: $(SLICE)/7_place.odb
 	$(PYTHON) flow/check_floorplan.py --level slice --def $(SLICE)/7_place.def
+
+# Every bench run on the routed netlist, four-state from X, with cell models from the
+# libraries. This stands in for the sign-off simulation of the routed slice, which
+# fails where this one and the proofs pass.
+SLICE_RUNS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(chr(34) + run + chr(34) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/cgd_slice.json)
+
+slice-gatesim: $(SLICE)/11_final.odb
+	mkdir -p $(SLICE)/gatesim
+	$(call cell_models,$(SLICE)/gatesim/cells.v,$(call level_libs,slice))
+	$(PYTHON) flow/equiv/netlist_copy.py $(SLICE)/11_final.v $(SLICE)/gatesim/netlist.v
+	printf '%s\n' rtl/cgd_pkg.sv $(SLICE)/gatesim/netlist.v $(SLICE)/gatesim/cells.v tb/cells/ICGx1_ASAP7_75t_L.sv \
+	  tb/macros/fakeregfile_128x64.sv tb/cgd_slice_tb.sv > $(SLICE)/gatesim/final.f
+	for run in $(SLICE_RUNS); do \
+	  $(GATE_SIM) $(SLICE)/gatesim/final.f cgd_slice_tb $$run +period_ns=0.709 > $(SLICE)/gatesim/run.log 2>&1 \
+	    || { grep -h "ERROR\|BENCH" $(SLICE)/gatesim/run.log | head -5; exit 1; }; \
+	  grep -h "^test\|BENCH" $(SLICE)/gatesim/run.log; \
+	done
 
 slice-early: $(SLICE)/7_place.odb
 	signoff run signoff/cgd_slice.toml --early $(SLICE)/7_place.def --out build/signoff_early_slice
 
 slice-picture: $(SLICE)/7_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/7_place.def PICTURE=$(SLICE)/7_place.png openroad -exit -no_splash flow/picture.tcl
+
+slice-routed-picture: $(SLICE)/11_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/11_final.def PICTURE=$(SLICE)/11_final.png LAYERS="M2 M3 M4 M5 M6" \
+	  openroad -exit -no_splash flow/picture.tcl
+
+include flow/top.mk
+
+# CI
+# The README's test command. Each step stops the run on a failure; the log gives
+# every step's time.
+CI_OUT := build/ci
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+level_libs = $(shell printf 'source flow/platform.tcl\nsource flow/%s/settings.tcl\nputs [corner_libs SS]\n' $(1) | tclsh)
+design_clocks = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(1))
+ci_step = @start=$$(date +%s); echo "CI $(1)"; $(2) || { echo "CI $(1) FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+  echo "CI $(1) passed in $$(( $$(date +%s) - start )) s"
+
+.PHONY: ci slice-flow-check slice-equiv slice-scan-sim top-flow-check
+ci:
+	$(call ci_step,tool commands,for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "$$command is missing"; exit 1; }; done)
+	$(call ci_step,unit tests,$(PYTHON) -m pytest -q tests)
+	$(call ci_step,slice function,signoff run signoff/cgd_slice.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/slice_function -j $(SIGNOFF_JOBS))
+	$(call ci_step,top function,signoff run signoff/cgd_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_function -j $(SIGNOFF_JOBS))
+	$(call ci_step,slice flow,$(MAKE) --no-print-directory slice-final)
+	$(call ci_step,slice flow check,$(MAKE) --no-print-directory slice-flow-check)
+	$(call ci_step,slice floorplan check,$(MAKE) --no-print-directory slice-check)
+	$(call ci_step,slice early,signoff run signoff/cgd_slice.toml --early $(SLICE)/7_place.def --out $(CI_OUT)/slice_early -j $(SIGNOFF_JOBS))
+	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equiv)
+	$(call ci_step,slice scan shift,$(MAKE) --no-print-directory slice-scan-sim)
+	$(call ci_step,slice views,$(MAKE) --no-print-directory slice-views)
+	$(call ci_step,top flow,$(MAKE) --no-print-directory top-global-route)
+	$(call ci_step,top early,signoff run signoff/cgd_top.toml --early $(TOP)/7_place.def --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS))
+	$(call ci_step,top flow check,$(MAKE) --no-print-directory top-flow-check)
+
+slice-flow-check: $(SLICE)/11_final.odb
+	$(PYTHON) flow/check_flow.py --level slice
+
+# The top's flow ends at the global route.
+top-flow-check: $(TOP)/9_global_route.odb
+	$(PYTHON) flow/check_flow.py --level top --through 9_global_route
+
+# The final netlist against the RTL, in functional mode: scan_en held at 0 and the
+# scan outputs, which the RTL ties low, left out of both.
+slice-equiv: $(SLICE)/11_final.odb
+	$(call prove_equal,cgd_slice,$(SLICE)/equiv,$(SLICE)/11_final.v,$(SLICE)/synth_stages,$(SLICE_RTL),$(call level_libs,slice),$(call design_clocks,designs/cgd_slice.json),scan_en=0,scan_out)
+
+slice-scan-sim: $(SLICE)/11_final.odb
+	mkdir -p $(SLICE)/scan_sim
+	$(call cell_models,$(SLICE)/scan_sim/cells.v,$(call level_libs,slice))
+	GATE_SIM=$(GATE_SIM) tests/scan/run.sh $(SLICE)/scan_sim $(SLICE)/11_final.v $(SLICE)/6_scan_stitch.log \
+	  tests/scan/cgd_slice_scan_tb.sv $(SLICE)/scan_sim/cells.v tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeregfile_128x64.sv
+
+# ECO
+# The frozen slice's RTL, benches and scripts stay as they are, so that make rebuilds
+# its database. The ECO patches copies of rtl/ and tb/ under build/eco, and edits a
+# copy of the routed database there.
+ECO := build/eco
+ECO_PATCHES := eco/norm_acc.patch eco/bench_eco.patch
+
+# The bench script is copied with the project's own simulator hook and vectors, which
+# it would otherwise look for beside the copy.
+$(ECO)/rtl.ready: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) tb/run.sh
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	mkdir -p $(ECO)
+	cp -r rtl tb $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
+	sed -e 's|tools/sim_run.sh|$(CURDIR)/tools/sim_run.sh|' -e 's|"+period_ns=$$period"|& "+cases=$(CURDIR)/tests/cases"|' \
+	  tb/run.sh > $(ECO)/tb/run.sh
+	chmod +x $(ECO)/tb/run.sh
+	touch $@
+
+.PHONY: eco-rtl eco-bench
+eco-rtl: $(ECO)/rtl.ready
+
+eco-bench: $(ECO)/rtl.ready
+	$(ECO)/tb/run.sh slice both
+	$(ECO)/tb/run.sh top both
+
+# ECO SYNTHESIS
+# The patched RTL under the slice's own script and constraints. Its netlist gives the
+# changed registers' cones, and stands as the design's netlist in the ECO sign-off.
+ECO_RTL := $(call design_files,designs/cgd_slice_eco.json)
+
+$(ECO)/synth/synth.v: $(ECO)/rtl.ready tools/synth.tcl flow/platform.tcl $(SLICE_SDC)
+	mkdir -p $(ECO)/synth
+	$(call synthesize,cgd_slice,$(ECO)/synth,$(ECO_RTL),$(SLICE_SDC))
+	@grep "FLOW-040" $(ECO)/synth/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/synth.v
+
+# The patched wrap run on the frozen RTL, which must fail: the frozen norms wrap.
+eco-bench-frozen: $(ECO)/rtl.ready
+	rm -rf $(ECO)/frozen_rtl
+	mkdir -p $(ECO)/frozen_rtl
+	cp -r rtl $(ECO)/tb $(ECO)/frozen_rtl/
+	if $(ECO)/frozen_rtl/tb/run.sh slice both +test=wrap; then echo "the frozen RTL passes the patched wrap run"; exit 1; fi
+	grep -h "uplink beat .* data" $(ECO)/frozen_rtl/build/bench/*.log | sort | uniq -c
+.PHONY: eco-bench-frozen
+
+# ECO LAYOUT
+# On a copy of the routed slice: the cones of the changed registers from the new
+# netlist, the dead gates swept, the new cells legalized around the locked frozen
+# ones, the touched nets routed again and timing repaired; then the slice's own
+# final stage for fill, views and figures.
+ECO_FROZEN := $(ECO)/frozen
+
+# The frozen database is copied once and is no prerequisite: a rule on it would
+# run the slice's own stages, whose signatures make checks on every call.
+$(ECO_FROZEN)/11_final.odb:
+	@test -f $(SLICE)/11_final.odb || { echo "no frozen slice database; run make slice-final first"; exit 1; }
+	mkdir -p $(ECO_FROZEN)
+	cp $(SLICE)/11_final.def $(SLICE)/11_final.v $(SLICE)/11_final.rpt $(SLICE)/6_scan_stitch.log $(SLICE)/synth.v $(ECO_FROZEN)/
+	cp $(SLICE)/11_final.odb $@
+
+$(ECO)/cones.tcl: $(ECO)/synth/synth.v $(ECO_FROZEN)/11_final.odb eco/cone_patch.py
+	$(PYTHON) eco/cone_patch.py --old $(ECO_FROZEN)/synth.v --new $(ECO)/synth/synth.v --layout $(ECO_FROZEN)/11_final.v \
+	  --module u_herm.u_norm_acc. --out $@ --report $(ECO)/cones.rpt
+
+$(ECO)/eco_route.odb: $(ECO)/cones.tcl eco/edit.tcl $(SLICE_FLOW)
+	$(call place_and_route,slice,$(ECO),eco_edit,../eco/edit,$(SLICE_SDC),IN_DB=$(ECO_FROZEN)/11_final.odb CONES=$(ECO)/cones.tcl)
+	@grep -h "^ECO\|^FIGURES" $(ECO)/eco_edit.log
+
+$(ECO)/11_final.odb: $(ECO)/eco_route.odb flow/final.tcl
+	$(call place_and_route,slice,$(ECO),11_final,final,$(SLICE_SDC),IN_DB=$(ECO)/eco_route.odb)
+	@grep -h "^FIGURES" $(ECO)/11_final.log
+
+$(ECO)/final.gds: $(ECO)/11_final.odb
+	cp $(ECO)/11_final.gds $@
+
+.PHONY: eco-layout
+eco-layout: $(ECO)/final.gds
+
+# ECO CHECKS
+# The outline, pins and macros against the frozen layout, and the check itself once
+# on a copy of the frozen DEF with the clk pin moved up by four rows, which it must fail.
+$(ECO)/check/moved_pin.def: $(ECO_FROZEN)/11_final.odb
+	mkdir -p $(ECO)/check
+	awk '/^ *- clk \+ NET clk / { pin = 1 } pin && /\+ (FIXED|PLACED) \(/ { $$5 = $$5 + 1080; pin = 0 } { print }' \
+	  $(ECO_FROZEN)/11_final.def > $@
+
+eco-check: $(ECO)/11_final.odb $(ECO)/check/moved_pin.def
+	$(PYTHON) flow/check_frozen.py --frozen $(ECO_FROZEN)/11_final.def --layout $(ECO)/11_final.def
+	@if $(PYTHON) flow/check_frozen.py --frozen $(ECO_FROZEN)/11_final.def --layout $(ECO)/check/moved_pin.def \
+	  > $(ECO)/check/moved_pin.log; then echo "the frozen check passed a moved pin"; exit 1; fi
+	@cat $(ECO)/check/moved_pin.log
+
+# The ECO netlist against the patched RTL, in functional mode as for the slice.
+eco-equiv: $(ECO)/11_final.odb
+	$(call prove_equal,cgd_slice,$(ECO)/equiv,$(ECO)/11_final.v,$(ECO)/synth/synth_stages,$(ECO_RTL),$(call level_libs,slice),$(call design_clocks,designs/cgd_slice_eco.json),scan_en=0,scan_out)
+
+.PHONY: eco-check eco-equiv
+
+# The scan shift on the ECO netlist, with the chain lengths that the ECO traced.
+eco-scan-sim: $(ECO)/11_final.odb
+	mkdir -p $(ECO)/scan_sim
+	$(call cell_models,$(ECO)/scan_sim/cells.v,$(call level_libs,slice))
+	GATE_SIM=$(GATE_SIM) tests/scan/run.sh $(ECO)/scan_sim $(ECO)/11_final.v $(ECO)/eco_edit.log \
+	  tests/scan/cgd_slice_scan_tb.sv $(ECO)/scan_sim/cells.v tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeregfile_128x64.sv
+
+# The ECO's own sign-off, once its layout exists.
+eco-signoff: $(ECO)/final.gds
+	signoff run signoff/cgd_slice_eco.toml --out build/signoff_slice_eco -j $(SIGNOFF_JOBS)
+
+.PHONY: eco-scan-sim eco-signoff

@@ -547,9 +547,10 @@ failures are items:
      - the stage's ``.rpt``
 
 An item that is not met yet can be listed in ``signoff/pending`` as
-``cgd_slice:flow:ITEM reason``, or ``cgd_slice:flow:ITEM:STAGE reason`` for one
+``flow:cgd_slice:ITEM reason``, or ``flow:cgd_slice:ITEM:STAGE reason`` for one
 stage, with ``*`` for any text. The check then prints it as pending and
-passes. A row that covers nothing fails, so that it is removed once the item is
+passes. The key starts with ``flow`` because the sign-off command reads rows
+that start with a design's name as its own and refuses unknown checks there. A row that covers nothing fails, so that it is removed once the item is
 met. ``--through STAGE`` checks a level whose flow ends earlier, and names the
 items that it leaves unjudged. The tools' own log lines that the check reads
 are kept in ``tools/flow_messages.toml``.
@@ -559,7 +560,7 @@ Continuous integration
 
 ``.ci/run`` checks for the commands that CI needs and runs ``make ci``. Each
 step stops the run on a failure and prints its time. From an empty build on a
-clean clone the run took 13 minutes:
+clean clone the run took 20 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -569,19 +570,27 @@ clean clone the run took 13 minutes:
    * - unit tests (``python3 -m pytest -q tests``)
      - 3 s
    * - slice function (lock, design, bench, coverage, mutants)
-     - 116 s
-   * - top function (the same)
-     - 405 s
+     - 80 s
+   * - top function (the same; mutants take 437 s)
+     - 439 s
    * - slice flow, synthesis to the final stage
-     - 120 s
-   * - flow check and floorplan check
-     - 8 s
+     - 110 s
+   * - slice flow check and floorplan check
+     - 7 s
    * - slice early sign-off on ``7_place.def``
-     - 103 s
+     - 80 s
    * - slice equivalence
-     - 30 s
+     - 20 s
    * - slice scan shift
-     - 6 s
+     - 4 s
+   * - slice views
+     - 14 s
+   * - top flow, synthesis to the global route
+     - 288 s
+   * - top early sign-off on ``7_place.def``
+     - 124 s
+   * - top flow check, to the global route
+     - 3 s
 
-The top's flow is not yet in CI, since its synthesis cannot read the slice's
-views.
+The top's flow check leaves the router's and the final stage's items
+unjudged, since the top's flow ends at the global route.

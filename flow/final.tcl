@@ -8,6 +8,23 @@ global_connect
 check_placement
 check_routed_wiring
 
+# CHECK LINES
+# check_placement stops the stage on a fault, so the line after it records a pass.
+# A supply pin that no connection rule matches stays open, and no later step tells.
+puts "PLACEMENT legal, [llength [$block getInsts]] instances"
+set supply_pins 0
+set open_supply {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    incr supply_pins
+    if {[$iterm getNet] eq "NULL"} { lappend open_supply [$inst getName]/[[$iterm getMTerm] getName] }
+  }
+}
+puts "SUPPLY [llength $open_supply] of $supply_pins supply pins unconnected [lrange $open_supply 0 9]"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # VIEWS
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_stage 11_final
@@ -20,6 +37,7 @@ write_layout_gds $platform_dir/KLayout/asap7.lyt \
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_clock_skew
 report_check_types -max_slew -max_capacitance -violators
+check_setup -verbose > $out_dir/11_final_setup.rpt
 stage_report 11_final
 
 # DROP ESTIMATE
