@@ -110,6 +110,40 @@ the planned cell count. The schedule figures follow from it:
 Only ``LANES = 8`` is simulated and laid out. The model checks the schedule
 rules at both values.
 
+Cell counts
+~~~~~~~~~~~
+
+The plan was 60,000 cells a slice and 75,000 in the top, 315,000 as placed
+(fill, taps and decap not counted). The first full-size runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed
+     - run
+   * - slice, LANES = 8
+     - 57,318
+     - 62,511 (after routing)
+     - ``slice_first_routed``
+   * - top
+     - 91,584
+     - 100,064
+     - ``top_first_placement``
+   * - four slices and the top
+     -
+     - 350,108
+     -
+
+The top is larger than planned because the CG engine does every vector step
+for all 8 layers in one cycle (16 multipliers in each of the scale and dot
+units, two division units), which keeps the CG loop at 68 cycles. A four-lane
+variant of the slice RTL, tried outside this repository's build, synthesized
+to 37,422 cells, which would give about 41,000 placed and 264,000 in all. At
+LANES = 8 the design is 35,000 cells (11%) over the plan, and at LANES = 4 it
+would be about 51,000 (16%) under it, so LANES stays at 8.
+
 Number formats
 --------------
 
@@ -496,6 +530,11 @@ pins from cycle ``SLICE_LAST_READ`` after the last pass command on that slot.
 A YSMP beat at the pins in cycle c changes the y registers for reads from
 cycle c + 2 on, so it may reach the pins from cycle 20 after the previous
 MFST.
+
+A reset of one cycle or more ends every pass in flight, so that no uplink beat
+of a command before it leaves from the second cycle after ``rst_n`` falls, and
+the slice takes commands again from the second cycle with ``rst_n`` high,
+keeping its channel store but not its y registers.
 
 Rules the top keeps:
 
@@ -1011,7 +1050,7 @@ Power grid
      - 0.018 um rails along the rows
      - whole core
    * - M5
-     - 0.216 um, two sets at 5.4 um, 2.7 um apart, so each net every 2.7 um
+     - 0.408 um, two sets at 5.4 um, 2.7 um apart, so each net every 2.7 um
      - whole height
    * - M6
      - 0.288 um pairs at 5.4 um, 10 pairs ending at 54.58 um and pairs from
@@ -1036,7 +1075,15 @@ At the plan's 1.6 W/mm² and 0.7 V this is 5.2 mV (0.74%) with w = 0.216 um,
 against the slice's share of 1.0% of the static drop. The stock straps
 (0.12 um, one set at 5.4 um) would drop 18.3 mV. The router requires every M5
 shape to be one rectangle, so a strap cannot widen inside the band alone, and
-the wider straps run over the whole height. They take 21% of the M5 tracks.
+the wider straps run over the whole height.
+
+The bench's workload gives 90 mW at the typical corner, of which 59 mW is the
+register files' own power, and the drop then follows the band: under 1 mV
+outside it and about 7 mV on average at its middle with 0.216 um straps, 8.5 mV
+(1.2%) at worst. M5 carries most of it, so the straps take the width 0.408 um
+of the kit's M5 width table, which brings the formula's figure to 2.8 mV
+(0.39%) and the measured drop to 5.2 mV (0.74%). The straps take 36% of the M5
+tracks.
 
 Routing and clock
 ~~~~~~~~~~~~~~~~~
@@ -1494,3 +1541,209 @@ reset pin to within one cycle, because both edges pass the same two flops.
   of at least 4 pclk cycles.
 * Every valid bit of the core resets synchronously, so work in flight (up to
   the PRB release timer of 264 cycles) is cleared in the first reset cycle.
+
+Floorplan and power of the top
+------------------------------
+
+The die is one row of five parts: ``u_slice0``, a channel, ``u_slice1``, the
+centre strip, ``u_slice2``, a channel and ``u_slice3``. The strip holds every
+cell of the top and its six macros. The channels and the slices hold no cells
+of the top, only its wires. The numbers below come from the trial synthesis of
+the top RTL, with the slices as hardened blocks, and from the slice's outline.
+The floorplan script computes them by the same formulas from the netlist and
+the slice's LEF that it reads.
+
+Outline
+~~~~~~~
+
+The core is exactly one slice tall, and the slices stand on the core's south
+edge. The core lies 2.16 um inside the die on every side. That is 8 rows and
+45 M4 tracks, so the slices' pins, which sit on the slice's own M4 tracks, also
+sit on the top's. The strip's width is
+
+.. math::
+
+   W_{strip} = \frac{A_{cells} + A_{scan} + A_{taps} + A_{macros}}{U \cdot H_{core}}
+
+with U = 55%, below the slice's 62%, because the strip's edges take the turn
+of every band and pin wire of the slices, and its macros close M1 to M4 over a
+third of its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+     - from
+   * - :math:`A_{cells}`
+     - 12,768.3 um²
+     - 91,584 cells, 14,458 of them flops
+   * - :math:`A_{scan}`
+     - 1,054.0 um²
+     - 14,458 x 0.0729 um²
+   * - :math:`A_{taps}`
+     - 232.0 um²
+     - 612 rows, a tap every 25 um and two end caps
+   * - :math:`A_{macros}`
+     - 9,033.4 um²
+     - 4 x 33.25 x 46.8 um and 2 x 16.72 x 84.0 um
+   * - :math:`H_{core}`
+     - 165.24 um
+     - the slice's height
+   * - :math:`W_{strip}`
+     - 254.448 um
+     - rounded up to 0.432 um (8 sites, 9 M5 tracks)
+   * - slice
+     - 105.84 x 165.24 um
+     - the slice's floorplan
+   * - channel
+     - 10.8 um
+     - 225 M5 tracks
+   * - die
+     - 703.728 x 169.56 um
+     - 4.15 to 1
+
+The die width is :math:`2 \cdot 2.16 + 4 W_{slice} + 2 \cdot 10.8 + W_{strip}`.
+Every x place is a multiple of 0.432 um, so all four slices and the strip meet
+the M5 tracks and the sites alike.
+
+Slices and channels
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - pin edge faces
+   * - ``u_slice0``
+     - R0
+     - 2.160, 2.160
+     - the west channel
+   * - ``u_slice1``
+     - R0
+     - 118.800, 2.160
+     - the strip
+   * - ``u_slice2``
+     - MY
+     - 479.088, 2.160
+     - the strip
+   * - ``u_slice3``
+     - MY
+     - 595.728, 2.160
+     - the east channel
+
+An outer slice's 673 pins reach the top's M4 in its channel. Each wire climbs
+on M5 to M6 there and crosses the inner slice in the band, with no repeater.
+The channel has no rows, so nothing can be placed in it, and its 225 M5
+tracks take the 673 short climbs.
+
+The M6 band is the middle third of the slice, from 57.24 to 112.32 um in the
+die, which is 860 M6 tracks. Over each inner slice it carries the outer
+slice's 673 wires, 78% of its tracks. The global route holds back 5% of M6
+outside the strip and 25% inside it, and 25% of every other layer. The band
+needs a small value because the router counts whole tracks in each gcell of
+0.57 um: with 8 or 9 M6 tracks a gcell, 15% leaves 6 or 7 of them, which is
+672 in the band at best, less than the wires that must cross it. At 5% the
+band holds about 770.
+
+Centre strip
+~~~~~~~~~~~~
+
+* The y buffer lies along the north edge, turned by 90 degrees (R90), so that
+  each macro is 84.0 um long and 16.72 um deep with its pin edge facing south.
+  The two macros stand 2.16 um apart and centred on the strip, by the
+  ``rx_*`` pins.
+* The four state memories flank the CG engine in two columns, 22% of the
+  strip's width inside its west and east edges. The west column (p and r) is
+  mirrored (MY) and the east column (x and diagonal) is not, so that every pin
+  edge faces the CG engine. In each column one memory stands on the core's
+  south edge and the other 10 um below the y buffer's pin edge. The band's
+  rows between them stay free, so that the buses from the stations at the
+  strip's edges cross the strip on every horizontal layer.
+* A state memory has a pin on every M4 track of its pin edge. The 10 um of
+  rows in front of that edge, behind the 2 um halo and the end caps, take
+  cells at half density only, so that the pins' wires and the buses that pass
+  the column share the room.
+* Each macro is moved by less than one track so that its pins lie on the
+  tracks that reach them: M4 for the upright state memories, M5 for the
+  turned y buffer.
+* The slices' stations sit at the strip's west and east edges, in the band.
+  The M6 straps of the strip stop 5.4 um short of both edges, so that the
+  band's wires come down to the stations there.
+
+Pins
+~~~~
+
+The top's ports lie on the strip only, on M5, spread evenly from 8 um inside
+its west edge to 8 um inside its east edge, each bus in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - west to east
+     - pins
+   * - north
+     - ``chan_t*``, ``rx_t*``, ``eq_t*``
+     - 204
+   * - south
+     - ``scan_in``, ``scan_en``, the APB inputs, ``presetn``, ``pclk``,
+       ``clk``, ``rst_n``, the APB outputs, ``scan_out``
+     - 166
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - where
+   * - M1, M2
+     - 0.018 um rails along the rows
+     - strip
+   * - M5
+     - 0.216 um, two sets at 5.4 um, 2.7 um apart, so each net every 2.7 um
+     - strip
+   * - M6
+     - 0.288 um pairs at 5.4 um
+     - strip, less 5.4 um at each edge
+   * - M7
+     - 0.544 um pairs at 10.8 um
+     - whole die, on the slices' M6 pins and the strip's M6
+   * - M8, M9
+     - 2.0 um pairs at 7.2 um, the widest straps the layers allow
+     - whole die
+   * - M4 of the macros
+     - their supply pins, joined to M5 (state memories) or through M5 to M6
+       (y buffer)
+     - macros
+
+Top signals use M2 to M7, and only the supplies use M8 and M9. The vias from
+M6 to M7 and from M8 to M9 take cut pitches of 0.078 and 0.114 um, wider than
+the grid generator's default, for the via spacing rules. M8 and M9 get the
+extraction rules' resistance (8.4e-3 and 8.9e-3 in set_layer_rc) for the
+layout tool's own drop analysis, because the platform gives them none.
+
+The top is fed from a modelled bump array on M9. The detector sits inside
+the SoC under its bump field, not at pads on the die's edge, so we model a
+micro-bump array at a 40 um pitch, a usual pitch for micro-bumps, with VDD and
+VSS in a checkerboard. Each rail's bumps are then 56.6 um apart on the
+diagonals. Each pad is 16 um square, and the array is centred on the die.
+Sign-off takes the points where the pad's own M9 straps lie under it, three
+along each strap, as the supply's sources (power.sources), which gives 25 VDD
+and 26 VSS pads on this outline.
+The points follow the outline and the M9 straps, so they are written anew
+when either moves.
+
+The static drop limit is 3% per rail, 1.0% in the slice and 2.0% at the top.
+The top's share is counted from the bumps to the slices' M6 pins and to the
+strip's cells. The macros are taken at 3.0 mW each in the analysis.
+
+The lower grid carries most of the drop. Fed along every M9 strap instead of
+at the bumps, the first grid (M5 of 0.12 um at 5.4 um) dropped 3.7% at SS, and
+the doubled M5 of the table 1.9%. Spreading from the bumps to the M9 straps
+adds the rest, which the wide M8 and M9 straps keep small.

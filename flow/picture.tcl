@@ -1,12 +1,12 @@
 source flow/platform.tcl
 
 # PICTURE OF A STAGE
-# Cells, macros, the M6 straps and the band's obstruction.
+# Cells, macros, the band's obstruction and the layers in LAYERS, by default M6 alone,
+# which shows the straps.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(DEF)
-save_image -resolution 0.25 \
-  -display_option {Layers/* false} \
-  -display_option {Layers/M6 true} \
-  -display_option {Misc/Instances/* true} \
-  $::env(PICTURE)
+set layers [expr {[info exists ::env(LAYERS)] ? $::env(LAYERS) : "M6"}]
+set options {-display_option {Layers/* false} -display_option {Misc/Instances/* true}}
+foreach layer $layers { lappend options -display_option [list Layers/$layer true] }
+save_image -resolution 0.25 {*}$options $::env(PICTURE)

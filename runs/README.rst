@@ -64,7 +64,66 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0
      - 10,853
      - 62,511
+   * - `slice_signoff_1 <slice_signoff_1.rst>`_
+     - sign-off of the first routed layout
+     - 33.9
+     - 0
+     - 9.7
+     - 46
+     - 0 router, 1 deck (V0.M1.AUX.3)
+     - 10,853
+     - 62,511
+   * - `slice_signoff_2 <slice_signoff_2.rst>`_, final
+     - extracted after detailed route
+     - 20.3
+     - 0
+     - 9.3
+     - 117
+     - 0
+     - 10,866
+     - 62,509
+   * - `slice_signoff_2 <slice_signoff_2.rst>`_, sign-off
+     - sign-off, 0.408 um M5 and M2 to M6 routing
+     - 26.1
+     - 0
+     - 9.1
+     - 117
+     - 0 router, 0 deck
+     - 10,866
+     - 62,509
+   * - `top_first_placement <top_first_placement.rst>`_, run A
+     - placement (stand-in slice views)
+     - -58.0
+     - -4,107
+     - -14.8
+     - 37,417
+     -
+     -
+     -
+   * - `top_first_placement <top_first_placement.rst>`_, run F
+     - placement (stand-in slice views)
+     - 28.2
+     - 0
+     - -13.7
+     - 10
+     -
+     - 14,443
+     - 99,011
+   * - `top_first_placement <top_first_placement.rst>`_, run H
+     - placement
+     - -12.8
+     - -106.6
+     - -9.7
+     - 215
+     -
+     - 14,574
+     - 100,064
 
 The placed slice of the last run:
 
 .. image:: cgd_slice_placed.png
+
+The routed slice of ``slice_signoff_2``, with the routing layers M2 to M6 and
+the band's obstruction:
+
+.. image:: cgd_slice_routed.png

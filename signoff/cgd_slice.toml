@@ -1,10 +1,13 @@
 include = "signoff/cgd_slice.limits.toml"
 design = "designs/cgd_slice.json"
 
+[vars]
+layout = "build/cgd_slice"
+
 [files]
 synth = "build/cgd_slice/synth.v"
-def = "build/cgd_slice/11_final.def"
-gds = "build/cgd_slice/11_final.gds"
+def = "$layout/11_final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -17,6 +20,12 @@ sdc = ["constraints/cgd_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cgd_slice_shift.sdc"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["dl_addr[7]"]
+reason = "no downlink command uses the top bit of dl_addr; the CHAN address is [6:0], the pass commands take [2:0] and YSMP [0]"
 
 [[inserted]]
 hold = { scan_en = 0 }

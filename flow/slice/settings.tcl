@@ -35,7 +35,7 @@ set pin_band_margin 1.0
 
 # POWER GRID
 set rail_width 0.018
-set m5_width 0.216                      ;# doubled and widened for the band, from the drop estimate
+set m5_width 0.408                      ;# doubled and widened for the band, from the sign-off drop
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3

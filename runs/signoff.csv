@@ -1,0 +1,13 @@
+name,figure,value
+cgd_slice,bench_slice_latency,27
+cgd_slice,cell_area_um2,9105.78
+cgd_slice,core_area_um2,16908.1
+cgd_slice,die_area_um2,17489
+cgd_slice,excepted_endpoints,0
+cgd_slice,exceptions,2
+cgd_slice,hold_slack_ns,0.009136
+cgd_slice,period_ns,0.709
+cgd_slice,setup_slack_ns,0.026124
+cgd_slice,synth_cells,57312
+cgd_slice,timed_endpoints,33136
+cgd_slice,wire_length_um,353465
