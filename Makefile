@@ -133,8 +133,10 @@ ci:
 	$(call ci_step,slice early,signoff run signoff/cgd_slice.toml --early $(SLICE)/7_place.def --out $(CI_OUT)/slice_early -j $(SIGNOFF_JOBS))
 	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equiv)
 	$(call ci_step,slice scan shift,$(MAKE) --no-print-directory slice-scan-sim)
+	$(call ci_step,slice gate-level bench,$(MAKE) --no-print-directory slice-gatesim)
 	$(call ci_step,slice views,$(MAKE) --no-print-directory slice-views)
 	$(call ci_step,top flow,$(MAKE) --no-print-directory top-global-route)
+	$(call ci_step,top floorplan check,$(MAKE) --no-print-directory top-floorplan-check)
 	$(call ci_step,top early,signoff run signoff/cgd_top.toml --early $(TOP)/7_place.def --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS))
 	$(call ci_step,top flow check,$(MAKE) --no-print-directory top-flow-check)
 
@@ -269,3 +271,19 @@ eco-signoff: $(ECO)/final.gds
 	signoff run signoff/cgd_slice_eco.toml --out build/signoff_slice_eco -j $(SIGNOFF_JOBS)
 
 .PHONY: eco-scan-sim eco-signoff
+
+# The patched bench on the ECO netlist, four-state from X, as slice-gatesim runs the
+# frozen one.
+eco-gatesim: $(ECO)/11_final.odb
+	mkdir -p $(ECO)/gatesim
+	$(call cell_models,$(ECO)/gatesim/cells.v,$(call level_libs,slice))
+	$(PYTHON) flow/equiv/netlist_copy.py $(ECO)/11_final.v $(ECO)/gatesim/netlist.v
+	printf '%s\n' $(ECO)/rtl/cgd_pkg.sv $(ECO)/gatesim/netlist.v $(ECO)/gatesim/cells.v $(ECO)/tb/cells/ICGx1_ASAP7_75t_L.sv \
+	  $(ECO)/tb/macros/fakeregfile_128x64.sv $(ECO)/tb/cgd_slice_tb.sv > $(ECO)/gatesim/final.f
+	for run in $(SLICE_RUNS); do \
+	  $(GATE_SIM) $(ECO)/gatesim/final.f cgd_slice_tb $$run +period_ns=0.709 > $(ECO)/gatesim/run.log 2>&1 \
+	    || { grep -h "ERROR\|BENCH" $(ECO)/gatesim/run.log | head -5; exit 1; }; \
+	  grep -h "^test\|BENCH" $(ECO)/gatesim/run.log; \
+	done
+
+.PHONY: eco-gatesim

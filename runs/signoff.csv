@@ -11,3 +11,15 @@ cgd_slice,setup_slack_ns,0.026124
 cgd_slice,synth_cells,57312
 cgd_slice,timed_endpoints,33136
 cgd_slice,wire_length_um,353465
+cgd_slice_eco,bench_slice_latency,27
+cgd_slice_eco,cell_area_um2,9187.41
+cgd_slice_eco,core_area_um2,16908.1
+cgd_slice_eco,die_area_um2,17489
+cgd_slice_eco,excepted_endpoints,0
+cgd_slice_eco,exceptions,2
+cgd_slice_eco,hold_slack_ns,0.009098
+cgd_slice_eco,period_ns,0.709
+cgd_slice_eco,setup_slack_ns,0.012396
+cgd_slice_eco,synth_cells,57217
+cgd_slice_eco,timed_endpoints,33200
+cgd_slice_eco,wire_length_um,365305
