@@ -21,3 +21,17 @@ proc analyze_drop_at_pins {net corner} {
 proc set_repair_effort {effort} {
   set_effort $effort
 }
+
+# CLOCK TREE WITH COPIED CLOCK GATES
+# Clock gates may be copied per sink cluster, so that no gate is clocked far ahead
+# of the registers it feeds.
+proc build_clock_tree_cloning_gates {args} {
+  clock_tree_synthesis {*}$args -clone_clock_gates
+}
+
+# SETUP REPAIR IN SMALL STEPS
+# Repair changes only a few cells at a time, each step timed, so that it does not
+# flood a crowded region with buffers.
+proc repair_setup_in_small_steps {args} {
+  repair_timing {*}$args -few_cells
+}
