@@ -1548,8 +1548,8 @@ Floorplan and power of the top
 The die is one row of five parts: ``u_slice0``, a channel, ``u_slice1``, the
 centre strip, ``u_slice2``, a channel and ``u_slice3``. The strip holds every
 cell of the top and its six macros. The channels and the slices hold no cells
-of the top, only its wires. The numbers below come from the trial synthesis of
-the top RTL, with the slices as hardened blocks, and from the slice's outline.
+of the top, only its wires. The numbers below come from the synthesis of the
+top RTL against the routed slice's views, and from the slice's outline.
 The floorplan script computes them by the same formulas from the netlist and
 the slice's LEF that it reads.
 
@@ -1576,8 +1576,8 @@ third of its area.
      - value
      - from
    * - :math:`A_{cells}`
-     - 12,768.3 um²
-     - 91,584 cells, 14,458 of them flops
+     - 12,599.7 um²
+     - 89,934 cells, 14,458 of them flops
    * - :math:`A_{scan}`
      - 1,054.0 um²
      - 14,458 x 0.0729 um²
@@ -1591,7 +1591,7 @@ third of its area.
      - 165.24 um
      - the slice's height
    * - :math:`W_{strip}`
-     - 254.448 um
+     - 252.288 um
      - rounded up to 0.432 um (8 sites, 9 M5 tracks)
    * - slice
      - 105.84 x 165.24 um
@@ -1600,8 +1600,8 @@ third of its area.
      - 10.8 um
      - 225 M5 tracks
    * - die
-     - 703.728 x 169.56 um
-     - 4.15 to 1
+     - 701.568 x 169.56 um
+     - 4.14 to 1
 
 The die width is :math:`2 \cdot 2.16 + 4 W_{slice} + 2 \cdot 10.8 + W_{strip}`.
 Every x place is a multiple of 0.432 um, so all four slices and the strip meet
@@ -1627,11 +1627,11 @@ Slices and channels
      - the strip
    * - ``u_slice2``
      - MY
-     - 479.088, 2.160
+     - 476.928, 2.160
      - the strip
    * - ``u_slice3``
      - MY
-     - 595.728, 2.160
+     - 593.568, 2.160
      - the east channel
 
 An outer slice's 673 pins reach the top's M4 in its channel. Each wire climbs
@@ -1655,17 +1655,21 @@ Centre strip
   each macro is 84.0 um long and 16.72 um deep with its pin edge facing south.
   The two macros stand 2.16 um apart and centred on the strip, by the
   ``rx_*`` pins.
-* The four state memories flank the CG engine in two columns, 22% of the
+* The four state memories flank the CG engine in two columns, 12% of the
   strip's width inside its west and east edges. The west column (p and r) is
   mirrored (MY) and the east column (x and diagonal) is not, so that every pin
   edge faces the CG engine. In each column one memory stands on the core's
-  south edge and the other 10 um below the y buffer's pin edge. The band's
-  rows between them stay free, so that the buses from the stations at the
-  strip's edges cross the strip on every horizontal layer.
-* A state memory has a pin on every M4 track of its pin edge. The 10 um of
-  rows in front of that edge, behind the 2 um halo and the end caps, take
-  cells at half density only, so that the pins' wires and the buses that pass
-  the column share the room.
+  south edge and the other 10 um below the y buffer's pin edge. The buses
+  from the stations at the strip's edges cross each column between its two
+  memories, on every horizontal layer.
+* Between the two memories' halos a column has no rows, from 6 um outside its
+  outer edge to 6 um beyond the end of its pin clearance (57.5 x 40.9 um), so
+  that this channel carries wires only. With cells in it, the channel's own
+  nets took the tracks that the buses need, and the route overflowed at its
+  mouths.
+* A state memory has a pin on every M4 track of its pin edge. The 10 um in
+  front of that edge, behind the 2 um halo and the end caps, have no rows
+  either, so that the pins' wires spread before they meet cells.
 * Each macro is moved by less than one track so that its pins lie on the
   tracks that reach them: M4 for the upright state memories, M5 for the
   turned y buffer.

@@ -6,7 +6,8 @@ SLICE_DIR ?= build/cgd_slice
 SLICE_VIEWS := $(SLICE_DIR)/cgd_slice.lef $(SLICE_DIR)/cgd_slice_SS.lib $(SLICE_DIR)/cgd_slice_TT.lib $(SLICE_DIR)/cgd_slice_FF.lib
 TOP_RTL := $(filter-out rtl/cgd_slice.sv,$(call design_files,designs/cgd_top.json))
 TOP_SDC := constraints/cgd_top.sdc
-TOP_FLOW := flow/load.tcl flow/platform.tcl flow/top/settings.tcl flow/top/band.tcl $(TOP_SDC)
+TOP_FLOW_SDC := constraints/cgd_top_flow.sdc
+TOP_FLOW := flow/load.tcl flow/platform.tcl flow/top/settings.tcl flow/top/band.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
 
 $(TOP):
 	mkdir -p $@
@@ -24,7 +25,7 @@ $(TOP)/$(1).sig: $(3) FORCE
 	@$(SIGN) $$@ $(3) $(TOP_FLOW) $(SLICE_VIEWS) flow/$(2).tcl "text:$(TOOL_VERSIONS)"
 
 $(TOP)/$(1).odb: $(TOP)/$(1).sig
-	$$(call place_and_route,top,$(TOP),$(1),$(2),$(TOP_SDC),SLICE_DIR=$(SLICE_DIR) $(4))
+	$$(call place_and_route,top,$(TOP),$(1),$(2),$(TOP_FLOW_SDC),SLICE_DIR=$(SLICE_DIR) $(4))
 	@grep -h "^OUTLINE\|^SLICE\|^MACRO\|^BAND\|^PINS\|^GRID\|^SCAN\|^FIGURES\|^M6 BAND\|^OVERFLOW" $(TOP)/$(1).log || true
 endef
 
@@ -35,25 +36,32 @@ $(eval $(call top_stage,4_scan_swap,scan_swap,$(TOP)/3_pdn.odb,IN_DB=$(TOP)/3_pd
 $(eval $(call top_stage,5_global_place,global_place,$(TOP)/4_scan_swap.odb,IN_DB=$(TOP)/4_scan_swap.odb))
 $(eval $(call top_stage,6_scan_stitch,top/scan_stitch,$(TOP)/5_global_place.odb,IN_DB=$(TOP)/5_global_place.odb))
 $(eval $(call top_stage,7_place,top/place,$(TOP)/6_scan_stitch.odb,IN_DB=$(TOP)/6_scan_stitch.odb))
-$(eval $(call top_stage,8_cts,cts,$(TOP)/7_place.odb,IN_DB=$(TOP)/7_place.odb))
+$(eval $(call top_stage,8_cts,top/cts,$(TOP)/7_place.odb,IN_DB=$(TOP)/7_place.odb))
 $(eval $(call top_stage,9_global_route,top/global_route,$(TOP)/8_cts.odb,IN_DB=$(TOP)/8_cts.odb))
+$(eval $(call top_stage,10_detail_route,detail_route,$(TOP)/9_global_route.odb,IN_DB=$(TOP)/9_global_route.odb))
+$(eval $(call top_stage,11_final,top/final,$(TOP)/10_detail_route.odb,IN_DB=$(TOP)/10_detail_route.odb))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route-check top-drop top-early top-picture top-flat-timing
+.PHONY: top-floorplan-check top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-route-check top-drop top-early top-picture top-routed-picture top-flat-timing
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/4_scan_swap.odb
 top-place: $(TOP)/7_place.odb
 top-cts: $(TOP)/8_cts.odb
 top-global-route: $(TOP)/9_global_route.odb
+top-route: $(TOP)/10_detail_route.odb
+top-final: $(TOP)/11_final.odb
 
 # CHECKS
 # Overflow and the band's use of a global route of the placement, which is not kept.
+top-floorplan-check: $(TOP)/7_place.odb
+	$(PYTHON) flow/check_top_floorplan.py --def $(TOP)/7_place.def --slice-lef $(SLICE_DIR)/cgd_slice.lef
+
 top-route-check: $(TOP)/7_place.odb
-	$(call place_and_route,top,$(TOP),route_check,top/route_check,$(TOP_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/7_place.odb)
+	$(call place_and_route,top,$(TOP),route_check,top/route_check,$(TOP_FLOW_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/7_place.odb)
 	@grep -h "^M6 BAND\|GRT-9038" $(TOP)/route_check.log | tail -3
 
 # Static drop at the bumps by the layout tool, and the bump points for power.sources.
 top-drop: $(TOP)/7_place.odb
-	$(call place_and_route,top,$(TOP),drop_check,top/drop_check,$(TOP_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/7_place.odb)
+	$(call place_and_route,top,$(TOP),drop_check,top/drop_check,$(TOP_FLOW_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/7_place.odb)
 	@grep -h "^BUMPS\|Percentage drop" $(TOP)/drop_check.log
 
 top-early: $(TOP)/7_place.odb
@@ -63,10 +71,22 @@ top-picture: $(TOP)/7_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/7_place.def PICTURE=$(TOP)/7_place.png RESOLUTION=0.25 \
 	  LEFS="$(SLICE_DIR)/cgd_slice.lef" openroad -exit -no_splash flow/top/picture.tcl
 
-# Flat timing of both levels, after both sign-off runs have written their final
-# netlists and parasitics; one session for each mode.
-TOP_SIGNOFF ?= build/signoff/cgd_top
-SLICE_SIGNOFF ?= build/signoff/cgd_slice
+top-routed-picture: $(TOP)/11_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/11_final.def PICTURE=$(TOP)/11_final.png RESOLUTION=0.5 LAYERS="M2 M3 M4 M5 M6 M7" \
+	  LEFS="$(SLICE_DIR)/cgd_slice.lef" openroad -exit -no_splash flow/top/picture.tcl
+
+# Flat timing of both levels on their routed layouts: each level's netlist and
+# extracted wires are written into FLAT by top-flat-inputs, or taken from the
+# sign-off runs (TOP_SIGNOFF, SLICE_SIGNOFF); one session for each mode.
+FLAT := $(TOP)/flat
+TOP_SIGNOFF ?= $(FLAT)/cgd_top
+SLICE_SIGNOFF ?= $(FLAT)/cgd_slice
+.PHONY: top-flat-inputs
+top-flat-inputs: $(TOP)/11_final.odb
+	mkdir -p $(FLAT)
+	$(call place_and_route,top,$(FLAT),cgd_top_parasitics,top/level_parasitics,$(TOP_SDC),OUT_DIR=$(FLAT)/cgd_top IN_DB=$(TOP)/11_final.odb)
+	$(call place_and_route,slice,$(FLAT),cgd_slice_parasitics,top/level_parasitics,$(SLICE_SDC),OUT_DIR=$(FLAT)/cgd_slice IN_DB=$(SLICE_DIR)/11_final.odb)
+
 top-flat-timing:
 	for mode in func shift; do \
 	  FLAT_MODE=$$mode OUT_DIR=$(TOP)/flat_timing TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) \

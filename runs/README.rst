@@ -118,6 +118,33 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      -
      - 14,574
      - 100,064
+   * - `top_column_channels <top_column_channels.rst>`_, run I
+     - placement (slice views of 23:19)
+     - -23.1
+     - -2,445.7
+     - -10.2
+     - 1,061
+     -
+     -
+     - 104,390
+   * - `top_column_channels <top_column_channels.rst>`_, run O, placed
+     - placement
+     - 33.3
+     - 0
+     - -9.9
+     - 2
+     -
+     -
+     - 104,394
+   * - `top_column_channels <top_column_channels.rst>`_, run O, routed
+     - global route (detailed route blocked at the y buffer's pins)
+     - 20.8
+     - 0
+     - 12.6
+     - 7
+     -
+     -
+     - 118,626
 
 The placed slice of the last run:
 

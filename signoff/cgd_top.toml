@@ -7,8 +7,8 @@ slice_dir = "build/cgd_slice"
 
 [files]
 synth = "build/cgd_top/synth.v"
-def = "build/cgd_top/final.def"
-gds = "build/cgd_top/final.gds"
+def = "build/cgd_top/11_final.def"
+gds = "build/cgd_top/11_final.gds"
 
 # MODES
 [[mode]]
@@ -201,9 +201,9 @@ sources.VDD = [
   ["M9", 151.760, 38.780],
   ["M9", 151.760, 44.780],
   ["M9", 151.760, 50.780],
-  ["M9", 238.160, 38.780],
-  ["M9", 238.160, 44.780],
-  ["M9", 238.160, 50.780],
+  ["M9", 144.560, 38.780],
+  ["M9", 144.560, 44.780],
+  ["M9", 144.560, 50.780],
   ["M9", 230.960, 38.780],
   ["M9", 230.960, 44.780],
   ["M9", 230.960, 50.780],
@@ -276,9 +276,9 @@ sources.VDD = [
   ["M9", 511.760, 78.780],
   ["M9", 511.760, 84.780],
   ["M9", 511.760, 90.780],
-  ["M9", 598.160, 78.780],
-  ["M9", 598.160, 84.780],
-  ["M9", 598.160, 90.780],
+  ["M9", 504.560, 78.780],
+  ["M9", 504.560, 84.780],
+  ["M9", 504.560, 90.780],
   ["M9", 590.960, 78.780],
   ["M9", 590.960, 84.780],
   ["M9", 590.960, 90.780],
@@ -297,9 +297,9 @@ sources.VDD = [
   ["M9", 151.760, 118.780],
   ["M9", 151.760, 124.780],
   ["M9", 151.760, 130.780],
-  ["M9", 238.160, 118.780],
-  ["M9", 238.160, 124.780],
-  ["M9", 238.160, 130.780],
+  ["M9", 144.560, 118.780],
+  ["M9", 144.560, 124.780],
+  ["M9", 144.560, 130.780],
   ["M9", 230.960, 118.780],
   ["M9", 230.960, 124.780],
   ["M9", 230.960, 130.780],
@@ -347,12 +347,12 @@ sources.VSS = [
   ["M9", 104.960, 38.780],
   ["M9", 104.960, 44.780],
   ["M9", 104.960, 50.780],
-  ["M9", 198.560, 38.780],
-  ["M9", 198.560, 44.780],
-  ["M9", 198.560, 50.780],
   ["M9", 191.360, 38.780],
   ["M9", 191.360, 44.780],
   ["M9", 191.360, 50.780],
+  ["M9", 184.160, 38.780],
+  ["M9", 184.160, 44.780],
+  ["M9", 184.160, 50.780],
   ["M9", 277.760, 38.780],
   ["M9", 277.760, 44.780],
   ["M9", 277.760, 50.780],
@@ -425,12 +425,12 @@ sources.VSS = [
   ["M9", 464.960, 78.780],
   ["M9", 464.960, 84.780],
   ["M9", 464.960, 90.780],
-  ["M9", 558.560, 78.780],
-  ["M9", 558.560, 84.780],
-  ["M9", 558.560, 90.780],
   ["M9", 551.360, 78.780],
   ["M9", 551.360, 84.780],
   ["M9", 551.360, 90.780],
+  ["M9", 544.160, 78.780],
+  ["M9", 544.160, 84.780],
+  ["M9", 544.160, 90.780],
   ["M9", 637.760, 78.780],
   ["M9", 637.760, 84.780],
   ["M9", 637.760, 90.780],
@@ -449,12 +449,12 @@ sources.VSS = [
   ["M9", 104.960, 118.780],
   ["M9", 104.960, 124.780],
   ["M9", 104.960, 130.780],
-  ["M9", 198.560, 118.780],
-  ["M9", 198.560, 124.780],
-  ["M9", 198.560, 130.780],
   ["M9", 191.360, 118.780],
   ["M9", 191.360, 124.780],
   ["M9", 191.360, 130.780],
+  ["M9", 184.160, 118.780],
+  ["M9", 184.160, 124.780],
+  ["M9", 184.160, 130.780],
   ["M9", 277.760, 118.780],
   ["M9", 277.760, 124.780],
   ["M9", 277.760, 130.780],

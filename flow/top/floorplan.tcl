@@ -157,15 +157,14 @@ foreach inst $insts {
   set x [expr {$x + $ybuf_length + $ybuf_gap}]
 }
 
-# TAPS
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# PIN ESCAPE
-# A state memory has a pin on every M4 track of its pin edge. The rows in front
-# of that edge, beyond the halo, take cells only at half density, so that the
-# pins' wires and the buses that pass the column share the room.
-# The area starts behind the end caps, on the sites.
+# COLUMN CHANNELS
+# The buses between the stations and the CG engine cross each memory column
+# in the band's rows between its two memories. Cells placed there took the
+# channel's tracks, and the route overflowed at its mouths. The rows between
+# the two memories' halos, from channel_mouth outside the column's outer edge
+# to channel_mouth beyond the end of its pin clearance, are therefore removed,
+# so that the channel carries wires only; the end caps go where the cut rows
+# now end.
 set cap_width [um [[$db findMaster $tap_master] getWidth]]
 proc on_sites {x direction} {
   global strip_x0 site_width
@@ -173,17 +172,76 @@ proc on_sites {x direction} {
   set sites [expr {$direction > 0 ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
   expr {$strip_x0 + $sites * $site_width}
 }
-foreach inst [macros_of $state_master [concat $state_west $state_east]] {
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
-    set x0 [expr {[on_sites [expr {[um [$box xMax]] + $macro_halo}] 1] + $cap_width}]
-    set x1 [expr {$x0 + $pin_clearance}]
+set channels {}
+foreach column [list $state_west $state_east] {
+  set boxes [lmap inst [macros_of $state_master $column] { $inst getBBox }]
+  set north_box [lindex $boxes 0]
+  set south_box [lindex $boxes 1]
+  if {[[lindex [macros_of $state_master $column] 0] getOrient] eq "MY"} {
+    set x0 [on_sites [expr {[um [$south_box xMin]] - $channel_mouth}] -1]
+    set x1 [on_sites [expr {[on_sites [expr {[um [$south_box xMax]] + $macro_halo}] 1] + $cap_width + $pin_clearance}] 1]
   } else {
-    set x1 [expr {[on_sites [expr {[um [$box xMin]] - $macro_halo}] -1] - $cap_width}]
-    set x0 [expr {$x1 - $pin_clearance}]
+    set x0 [on_sites [expr {[on_sites [expr {[um [$south_box xMin]] - $macro_halo}] -1] - $cap_width - $pin_clearance}] -1]
+    set x1 [on_sites [expr {[um [$south_box xMax]] + $channel_mouth}] 1]
   }
-  create_blockage -region [list $x0 [um [$box yMin]] $x1 [um [$box yMax]]] -max_density $pin_density
+  set y0 [expr {[um [$south_box yMax]] + $macro_halo}]
+  set y1 [expr {[um [$north_box yMin]] - $macro_halo}]
+  if {[[lindex [macros_of $state_master $column] 0] getOrient] eq "MY"} {
+    lappend channels [list $x0 $y0 [on_sites [expr {$x1 + $channel_mouth}] 1] $y1]
+  } else {
+    lappend channels [list [on_sites [expr {$x0 - $channel_mouth}] -1] $y0 $x1 $y1]
+  }
+  puts [format "CHANNEL %.3f %.3f to %.3f %.3f um, no rows" {*}[lindex $channels end]]
+
+  # PIN ESCAPE
+  # A state memory has a pin on every M4 track of its pin edge. The rows in front
+  # of that edge, up to the end of the pin clearance, are removed too, so that the
+  # pins' wires spread before they meet cells. A partial blockage there was filled
+  # to half density by the global placement and then emptied by the legalizer,
+  # which stacked those cells along its inner edge and overflowed the route there.
+  foreach box $boxes {
+    if {[[lindex [macros_of $state_master $column] 0] getOrient] eq "MY"} {
+      lappend channels [list [on_sites [um [$box xMax]] -1] [um [$box yMin]] $x1 [um [$box yMax]]]
+    } else {
+      lappend channels [list $x0 [um [$box yMin]] [on_sites [um [$box xMin]] 1] [um [$box yMax]]]
+    }
+  }
 }
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y0 [um [$box yMin]]
+  set row_y1 [um [$box yMax]]
+  set pieces [list [list [um [$box xMin]] [um [$box xMax]]]]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$row_y0 < $y0 - 1e-6 || $row_y1 > $y1 + 1e-6} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$x0 > $low} { lappend kept [list $low [expr {min($high, $x0)}]] }
+      if {$x1 < $high} { lappend kept [list [expr {max($low, $x1)}] $high] }
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1} continue
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach piece $pieces {
+    lassign $piece low high
+    set sites [expr {round(($high - $low) / $site_width)}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_$part $site [expr {round($low * $dbu)}] [lindex $origin 1] \
+      $orient HORIZONTAL $sites [$site getWidth]
+    incr part
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # M6 BAND
 set band_low [expr {$core_y0 + $band_low_share * $slice_height}]

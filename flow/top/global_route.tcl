@@ -10,9 +10,12 @@ global_route -guide_file $out_dir/9_global_route.guide \
 report_band $out_dir/9_global_route.guide
 
 # REPAIR ON ROUTES
+# The repair changes only the cells of failing paths. Sizing and buffering the
+# whole design here took 9,800 buffers for 99 failing ends of -31 ps, and the
+# incremental route overflowed by 460 tracks where it had 135 before.
 set ::clock_tree_built 1
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_in_small_steps -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

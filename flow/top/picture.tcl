@@ -12,4 +12,10 @@ foreach net [[ord::get_db_block] getNets] {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
   }
 }
-save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+# LAYERS, where given, names the only layers shown besides the cells.
+set options {}
+if {[info exists ::env(LAYERS)]} {
+  set options {-display_option {Layers/* false} -display_option {Misc/Instances/* true}}
+  foreach layer $::env(LAYERS) { lappend options -display_option [list Layers/$layer true] }
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(PICTURE)

@@ -9,6 +9,7 @@ set slice_master cgd_slice
 set macro_names [list $state_master $ybuf_master]
 set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "build/cgd_slice"}]
 set slice_lef $slice_dir/cgd_slice.lef
+set slice_gds $slice_dir/final.gds
 set macro_lefs [concat [lmap name $macro_names { string cat $platform_dir/lef/$name.lef }] [list $slice_lef]]
 set macro_libs [lmap name $macro_names { string cat $lib_dir/$name.lib }]
 
@@ -52,13 +53,13 @@ set band_adjustment 0.05               ;# global-route capacity held back on M6 
 set state_west {*u_mem_p* *u_mem_r*}  ;# north first
 set state_east {*u_mem_x* *u_mem_diag*}
 set ybuf_order {*u_ybuf0* *u_ybuf1*}   ;# west first
-set station_room 0.22                  ;# share of the strip kept between each edge and the state memories
+set station_room 0.12                  ;# share of the strip kept between each edge and the state memories
 set ybuf_clearance 10.0                ;# from the y buffer's pin edge to the memories below it
 set ybuf_orient R90
 set ybuf_gap 2.16                      ;# between the two y-buffer macros
 set macro_halo 2.0
-set pin_clearance 10.0                 ;# in front of a state memory's pin edge, beyond the halo
-set pin_density 50                     ;# percent of cells allowed there
+set pin_clearance 10.0                 ;# rows removed in front of a state memory's pin edge, beyond the halo
+set channel_mouth 6.0                  ;# rows also removed beyond both ends of a column's channel
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L
@@ -140,7 +141,14 @@ set repair_effort high
 set setup_margin 10                    ;# ps
 set hold_margin 10                     ;# ps
 
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30                    ;# ps
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_clock_reach 40.0            ;# um from a memory's clock pin to the net that feeds its buffer
+set memory_buffer_delay 20.0           ;# ps, the buffer at the slow corner
+set memory_wire_delay 1.2              ;# ps per um of wire to the buffer, as the first tree measured

@@ -1,0 +1,41 @@
+set clock_tree_built 1
+source flow/load.tcl
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+check_routed_wiring
+
+# CHECK LINES
+# check_placement stops the stage on a fault, so the line after it records a pass.
+puts "PLACEMENT legal, [llength [$block getInsts]] instances"
+set supply_pins 0
+set open_supply {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    incr supply_pins
+    if {[$iterm getNet] eq "NULL"} { lappend open_supply [$inst getName]/[[$iterm getMTerm] getName] }
+  }
+}
+puts "SUPPLY [llength $open_supply] of $supply_pins supply pins unconnected [lrange $open_supply 0 9]"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# VIEWS
+# The database and DEF are written ahead of extraction, which drops the router's
+# patches. The GDS takes the slice's own layout for its four instances; the
+# memories have no drawn layout in the kit.
+save_stage 11_final
+write_verilog $out_dir/11_final.v
+write_layout_gds $platform_dir/KLayout/asap7.lyt \
+  [concat [lmap vt $flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }] [list $slice_gds]] \
+  {fake.*} $out_dir/11_final.gds
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+write_spef $out_dir/11_final.spef
+report_clock_skew
+report_check_types -max_slew -max_capacitance -violators
+stage_report 11_final
