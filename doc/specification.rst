@@ -1103,6 +1103,32 @@ flop, and each chain runs west along the upper half of its band of rows and
 back east along the lower half, from ``scan_in[i]`` to ``scan_out[i]`` on the
 east edge. QN feeds the next SI, so the data inverts at every flop.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 6087461, after the first full-size runs of both
+levels had placed and routed the slice and placed the top with no change of
+the RTL called for. Later RTL changes need a reason from a report, a review or
+a failing test, named in their commit. The late change to the norm
+accumulator is an ECO on the frozen slice (see the ECO record under runs/),
+and leaves the frozen RTL as it is.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um²)
+     - derived in
+   * - ``cgd_slice``
+     - 105.84 x 165.24
+     - 17,489
+     - "Floorplan and power of the slice", 62% utilization
+   * - ``cgd_top`` die
+     - 701.568 x 169.56 (4.14:1), channels 10.8
+     - 118,958
+     - "Floorplan and power of the top"
+
 Top internal interfaces
 -----------------------
 
