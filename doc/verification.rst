@@ -555,12 +555,36 @@ met. ``--through STAGE`` checks a level whose flow ends earlier, and names the
 items that it leaves unjudged. The tools' own log lines that the check reads
 are kept in ``tools/flow_messages.toml``.
 
+Floorplan and cell checks
+-------------------------
+
+``flow/check_floorplan.py`` holds the placed slice and its settings to the
+slice's floorplan and scan targets (``make slice-check``).
+``flow/check_top_floorplan.py`` does the same for the placed top
+(``make top-floorplan-check``): the die's aspect (3.5 to 4.5), the slices in
+one row in their planned orientations (R0, R0, MY, MY) and order, the channels
+between them at most 12 um, the six memories inside the centre strip, the y
+buffer along the north edge, the state memories' pin edges facing the CG
+engine with the pin clearance and halo free of other memories, the stream pins
+on the strip's north edge and the APB, clock, reset and scan pins on its south
+edge, all on their layer, 40 scan ports each way, and no signal wiring above
+M7. On the placed top it prints 123 passed, 0 failed. A copy of the DEF with
+``u_slice2`` turned to R0 and ``u_slice1`` moved 4 um east fails on the
+orientation and on the 14.8 um channel.
+
+``flow/check_cells.py`` (``make cells-check``) counts the logic cells of the
+routed slice and of the top's last stage, without fill, taps and decap, and the
+SLVT cells among them. It fails when the SLVT share of a level, or of the four
+slices and the top together, is over 35%, and prints the cells as placed
+against the planned 315,000. A copy of the slice's DEF with every LVT cell
+renamed to its SLVT twin fails at the slice and in total.
+
 Continuous integration
 ----------------------
 
 ``.ci/run`` checks for the commands that CI needs and runs ``make ci``. Each
 step stops the run on a failure and prints its time. From an empty build on a
-clean clone the run took 20 minutes:
+clean clone of commit 5539482 the run took 17 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -568,29 +592,38 @@ clean clone the run took 20 minutes:
    * - step
      - time
    * - unit tests (``python3 -m pytest -q tests``)
-     - 3 s
+     - 2 s
    * - slice function (lock, design, bench, coverage, mutants)
-     - 80 s
-   * - top function (the same; mutants take 437 s)
-     - 439 s
+     - 73 s
+   * - top function (the same)
+     - 356 s
    * - slice flow, synthesis to the final stage
      - 110 s
    * - slice flow check and floorplan check
-     - 7 s
+     - 8 s
    * - slice early sign-off on ``7_place.def``
-     - 80 s
+     - 90 s
    * - slice equivalence
-     - 20 s
+     - 21 s
    * - slice scan shift
-     - 4 s
+     - 5 s
+   * - slice gate-level bench (``make slice-gatesim``)
+     - 8 s
    * - slice views
-     - 14 s
+     - 15 s
    * - top flow, synthesis to the global route
-     - 288 s
+     - 216 s
+   * - top floorplan check
+     - 4 s
    * - top early sign-off on ``7_place.def``
-     - 124 s
+     - 114 s
    * - top flow check, to the global route
      - 3 s
+   * - cells and SLVT share
+     - 5 s
+
+In that clone there is no locked copy beside the project, so its lock check
+said N/A; in CI the lock is compared.
 
 The top's flow check leaves the router's and the final stage's items
 unjudged, since the top's flow ends at the global route.
