@@ -54,6 +54,10 @@ constants=""
 for pair in $HOLD; do constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"; done
 read -r -a clocks <<< "$CLOCKS"
 read -r -a libs <<< "$LIBS"
+# The checker runs in the work folder, so every library is given by its full path.
+for index in "${!libs[@]}"; do
+  libs[$index]=$(realpath "${libs[$index]}")
+done
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
