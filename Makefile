@@ -121,7 +121,7 @@ design_clocks = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(c["port"]
 ci_step = @start=$$(date +%s); echo "CI $(1)"; $(2) || { echo "CI $(1) FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
   echo "CI $(1) passed in $$(( $$(date +%s) - start )) s"
 
-.PHONY: ci cells-check slice-flow-check slice-equiv slice-scan-sim top-flow-check
+.PHONY: ci top-equiv cells-check slice-flow-check slice-equiv slice-scan-sim top-flow-check
 ci:
 	$(call ci_step,tool commands,for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "$$command is missing"; exit 1; }; done)
 	$(call ci_step,unit tests,$(PYTHON) -m pytest -q tests)
@@ -139,12 +139,21 @@ ci:
 	$(call ci_step,top floorplan check,$(MAKE) --no-print-directory top-floorplan-check)
 	$(call ci_step,top early,signoff run signoff/cgd_top.toml --early $(TOP)/7_place.def --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS))
 	$(call ci_step,top flow check,$(MAKE) --no-print-directory top-flow-check)
+	$(call ci_step,top equivalence,$(MAKE) --no-print-directory top-equiv)
 	$(call ci_step,cells and SLVT share,$(MAKE) --no-print-directory cells-check)
 
 # Cells as placed in the four slices and the top, and the SLVT share of each level,
 # on the last stage that CI reaches at each level.
 cells-check: $(SLICE)/11_final.odb $(TOP)/9_global_route.odb
 	$(PYTHON) flow/check_cells.py --slice $(SLICE)/11_final.def --top $(TOP)/9_global_route.def
+
+# The top's netlist at global route against its RTL, with the slices and memories
+# compared at their pins, scan_en held at 0 and the scan outputs left out.
+$(TOP)/9_global_route.v: $(TOP)/9_global_route.odb
+	$(call place_and_route,top,$(TOP),9_global_route_netlist,top/netlist,$(TOP_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/9_global_route.odb STAGE_NAME=9_global_route)
+
+top-equiv: $(TOP)/9_global_route.v
+	$(call prove_equal,cgd_top,$(TOP)/equiv,$(TOP)/9_global_route.v,$(TOP)/synth_stages,$(TOP_RTL),$(call level_libs,top),$(call design_clocks,designs/cgd_top.json),scan_en=0,scan_out)
 
 slice-flow-check: $(SLICE)/11_final.odb
 	$(PYTHON) flow/check_flow.py --level slice

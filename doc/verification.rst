@@ -476,6 +476,13 @@ On the current layout the proof covers 387 outputs, 876 macro pins and 7,862
 registers, and takes 19 s. A copy of the netlist with one AND2 turned into an
 OR2 fails with a difference at ``ul_data[0]``.
 
+``make top-equiv`` proves the top's netlist at its last stage (global route,
+written from that stage's database) equal to the top's RTL in the same way,
+with the four slices and the six memories compared at their pins, both clocks
+listed and ``scan_en`` held at 0. On commit 3841e18 it took 31 s and was
+EQUIVALENT with 10 boxes. A copy of the netlist with one AND2 turned into an
+OR2 is NOT-EQUIVALENT.
+
 Scan shift
 ~~~~~~~~~~
 
@@ -619,6 +626,8 @@ clean clone of commit 5539482 the run took 17 minutes:
      - 114 s
    * - top flow check, to the global route
      - 3 s
+   * - top equivalence (added after that run)
+     - 31 s
    * - cells and SLVT share
      - 5 s
 
