@@ -145,6 +145,24 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      -
      -
      - 118,626
+   * - `top_ybuf_upright <top_ybuf_upright.rst>`_, run P
+     - global route, stopped in repair (y buffer upright, back to back)
+     - -342.1
+     - -26,100.8
+     -
+     - 15,849
+     -
+     -
+     -
+   * - `top_ybuf_upright <top_ybuf_upright.rst>`_, run Q
+     - detailed route, stopped (y buffer upright, facing each other)
+     - -118.8
+     - -24,943.9
+     - 14.5
+     - 31,475
+     - 3,128 router (iteration 6, stopped)
+     -
+     - 131,919
 
 The placed slice of the last run:
 
