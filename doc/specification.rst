@@ -1677,28 +1677,39 @@ band holds about 770.
 Centre strip
 ~~~~~~~~~~~~
 
-* The y buffer lies along the north edge, turned by 90 degrees (R90), so that
-  each macro is 84.0 um long and 16.72 um deep with its pin edge facing south.
-  The two macros stand 2.16 um apart and centred on the strip, by the
-  ``rx_*`` pins.
-* The four state memories flank the CG engine in two columns, 12% of the
-  strip's width inside its west and east edges. The west column (p and r) is
-  mirrored (MY) and the east column (x and diagonal) is not, so that every pin
-  edge faces the CG engine. In each column one memory stands on the core's
-  south edge and the other 10 um below the y buffer's pin edge. The buses
-  from the stations at the strip's edges cross each column between its two
-  memories, on every horizontal layer.
+* Every strip macro stands upright (R0 or MY). Its pins are M4 stubs on a
+  long edge, which M4 reaches only along its own direction. Turned by 90
+  degrees, as first planned for the y buffer, the stubs lay across the M4
+  tracks and the router found no access to any of the 534 y-buffer pins
+  (runs/top_ybuf_behind.rst).
+* The four state memories flank the CG engine in two columns. The west
+  column (p and r) is mirrored (MY) and the east column (x and diagonal) is
+  not, so that every pin edge faces the CG engine. In each column one memory
+  stands on the core's south edge and the other 44.92 um above it, at
+  y = 93.888 um. The buses from the stations at the strip's edges cross each
+  column between its two memories, on every horizontal layer.
+* Each y-buffer macro (16.72 x 84.0 um) stands on the north edge, back to
+  back with a column's north memory and 2.16 um from it, with its pin edge
+  facing the station at the strip's edge: ``u_ybuf0`` (R0) at x = 248.64 um
+  and ``u_ybuf1`` (MY) at x = 436.208 um. There it adds to a wall that the
+  north memory already puts across M2 and M4, and the read data go straight
+  to the stations and the downlink. Stood in the middle of the strip, or in
+  front of the north memories' pin edges, it split the CG engine and the
+  global route overflowed by 15,849 and 31,475 tracks.
+* The y buffer's pin edge is 24 um from the strip's edge. Its rows in
+  front of that edge, 6 um beyond the halo and the end caps, are removed.
+  The pins stand six M4 tracks apart, so this is less than a state memory
+  needs.
 * Between the two memories' halos a column has no rows, from 6 um outside its
-  outer edge to 6 um beyond the end of its pin clearance (57.5 x 40.9 um), so
-  that this channel carries wires only. With cells in it, the channel's own
-  nets took the tracks that the buses need, and the route overflowed at its
-  mouths.
+  outer edge to 6 um beyond the end of its pin clearance, and the same holds
+  under the y buffer down to the south memory, so that this channel carries
+  wires only. With cells in it, the channel's own nets took the tracks that
+  the buses need, and the route overflowed at its mouths.
 * A state memory has a pin on every M4 track of its pin edge. The 10 um in
   front of that edge, behind the 2 um halo and the end caps, have no rows
   either, so that the pins' wires spread before they meet cells.
-* Each macro is moved by less than one track so that its pins lie on the
-  tracks that reach them: M4 for the upright state memories, M5 for the
-  turned y buffer.
+* Each macro is moved by less than one track so that its pins lie on the M4
+  tracks that reach them.
 * The slices' stations sit at the strip's west and east edges, in the band.
   The M6 straps of the strip stop 5.4 um short of both edges, so that the
   band's wires come down to the stations there.
@@ -1748,8 +1759,7 @@ Power grid
      - 2.0 um pairs at 7.2 um, the widest straps the layers allow
      - whole die
    * - M4 of the macros
-     - their supply pins, joined to M5 (state memories) or through M5 to M6
-       (y buffer)
+     - their supply pins, joined to M5
      - macros
 
 Top signals use M2 to M7, and only the supplies use M8 and M9. The vias from

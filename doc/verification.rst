@@ -570,14 +570,17 @@ slice's floorplan and scan targets (``make slice-check``).
 ``flow/check_top_floorplan.py`` does the same for the placed top
 (``make top-floorplan-check``): the die's aspect (3.5 to 4.5), the slices in
 one row in their planned orientations (R0, R0, MY, MY) and order, the channels
-between them at most 12 um, the six memories inside the centre strip, the y
-buffer along the north edge, the state memories' pin edges facing the CG
-engine with the pin clearance and halo free of other memories, the stream pins
-on the strip's north edge and the APB, clock, reset and scan pins on its south
-edge, all on their layer, 40 scan ports each way, and no signal wiring above
-M7. On the placed top it prints 123 passed, 0 failed. A copy of the DEF with
+between them at most 12 um, the six memories inside the centre strip and
+upright, the y buffer on the north edge, the state memories' pin edges facing
+the CG engine and the y buffer's facing the station at the strip's edge, each
+with its pin clearance and halo free of other memories, the stream pins on the
+strip's north edge and the APB, clock, reset and scan pins on its south edge,
+all on their layer, 40 scan ports each way, and no signal wiring above M7. On
+the placed top it prints 135 passed, 0 failed. A copy of the DEF with
 ``u_slice2`` turned to R0 and ``u_slice1`` moved 4 um east fails on the
-orientation and on the 14.8 um channel.
+orientation and on the 14.8 um channel, and the earlier placement with the y
+buffer turned by 90 degrees fails on both macros' orientation and on
+``u_ybuf1``'s pin edge, which faced ``u_ybuf0``.
 
 ``flow/check_cells.py`` (``make cells-check``) counts the logic cells of the
 routed slice and of the top's last stage, without fill, taps and decap, and the

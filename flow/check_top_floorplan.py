@@ -97,6 +97,7 @@ def main():
               if component["master"] in (conf["state_master"], conf["ybuf_master"])}
     check(len(macros) == 6, f"{len(macros)} memories in the top")
     state_boxes = []
+    ybuf_boxes = []
     for name, component in sorted(macros.items()):
         if component["x"] is None:
             failures.append(f"{name} is unplaced")
@@ -104,8 +105,10 @@ def main():
         box = footprint(component, macro_size(component["master"], args.slice_lef))
         if strip:
             check(strip[0] <= box[0] and box[2] <= strip[1], f"{name} inside the centre strip")
+        check(component["orient"] in ("N", "FN"), f"{name} stands upright ({component['orient']}), its M4 pin stubs along M4")
         if component["master"] == conf["ybuf_master"]:
-            check(y1 - box[3] <= float(conf["core_margin_y"]) + 1.0, f"{name} along the north edge (top at {box[3]:.3f} um)")
+            check(y1 - box[3] <= float(conf["core_margin_y"]) + 1.0, f"{name} on the north edge (top at {box[3]:.3f} um)")
+            ybuf_boxes.append((name, component, box))
         else:
             state_boxes.append((name, component, box))
 
@@ -120,7 +123,25 @@ def main():
             toward_centre = (box[2] <= centre) == faces_east
             check(toward_centre, f"{name} pin edge faces the CG engine ({component['orient']})")
             front = (box[2], box[1], box[2] + clearance, box[3]) if faces_east else (box[0] - clearance, box[1], box[0], box[3])
-            blocked = [other for other, _, other_box in state_boxes if other != name
+            blocked = [other for other, _, other_box in state_boxes + ybuf_boxes if other != name
+                       and front[0] < other_box[2] and other_box[0] < front[2] and front[1] < other_box[3] and other_box[1] < front[3]]
+            check(not blocked, f"{name} has {clearance:.1f} um clear in front of its pins {blocked}")
+
+    # Y-BUFFER PIN EDGES
+    # A y-buffer macro's pins face the station at the nearer strip edge, with its
+    # clearance in front of them and the station's room up to that edge.
+    if strip:
+        centre = (strip[0] + strip[1]) / 2
+        clearance = float(conf["ybuf_pin_clearance"]) + float(conf["macro_halo"])
+        all_boxes = state_boxes + ybuf_boxes
+        for name, component, box in ybuf_boxes:
+            faces_east = component["orient"] in ("FN", "S")
+            outward = (box[2] > centre) == faces_east
+            check(outward, f"{name} pin edge faces the station at the strip's edge ({component['orient']})")
+            room = strip[1] - box[2] if faces_east else box[0] - strip[0]
+            check(room >= clearance, f"{name} has {room:.1f} um up to the strip's edge in front of its pins")
+            front = (box[2], box[1], box[2] + clearance, box[3]) if faces_east else (box[0] - clearance, box[1], box[0], box[3])
+            blocked = [other for other, _, other_box in all_boxes if other != name
                        and front[0] < other_box[2] and other_box[0] < front[2] and front[1] < other_box[3] and other_box[1] < front[3]]
             check(not blocked, f"{name} has {clearance:.1f} um clear in front of its pins {blocked}")
 

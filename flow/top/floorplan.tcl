@@ -83,8 +83,9 @@ foreach row [$block getRows] {
 }
 
 # STRIP MACROS
-# Each macro is moved so that its pins sit on the tracks that reach them: M4
-# tracks for an upright macro, M5 tracks for one turned by 90 degrees.
+# Every strip macro stands upright, with its M4 pin stubs on a long edge, and is
+# moved by less than a track so that the stubs lie on the M4 tracks that reach
+# them. A macro that would then pass the core's north edge moves a track down.
 proc macros_of {master_name patterns} {
   set found {}
   foreach pattern $patterns {
@@ -99,45 +100,48 @@ proc macros_of {master_name patterns} {
 
 proc place_on_tracks {inst x y orient} {
   global block dbu
+  if {$orient ni {R0 MY MX R180}} { error "[$inst getName]: a turned macro puts its M4 pin stubs across the M4 tracks" }
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set box [$iterm getBBox]; break }
   }
-  if {$orient in {R0 MY MX R180}} {
-    set layer M4
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    lassign [$grid getGridPatternY 0] origin count step
-    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-  } else {
-    set layer M5
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    lassign [$grid getGridPatternX 0] origin count step
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
   set shift [expr {($origin - $centre) % $step}]
   if {$shift > $step / 2} { set shift [expr {$shift - $step}] }
-  if {$layer eq "M4"} {
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) + $shift}]
-  } else {
-    $inst setLocation [expr {round($x * $dbu) + $shift}] [expr {round($y * $dbu)}]
-  }
+  set top [expr {round($y * $dbu) + [[$inst getMaster] getHeight] + $shift}]
+  if {$top > [[$block getCoreArea] yMax]} { set shift [expr {$shift - $step}] }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) + $shift}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "MACRO %s %s at %.3f %.3f, pins moved %.3f um onto %s tracks" \
-    [$inst getName] $orient [um [$box xMin]] [um [$box yMin]] [um $shift] $layer]
+  puts [format "MACRO %s %s at %.3f %.3f, pins moved %.3f um onto M4 tracks" \
+    [$inst getName] $orient [um [$box xMin]] [um [$box yMin]] [um $shift]]
+}
+
+# Row ends snap to sites, and each cut row keeps room for its end cap.
+set cap_width [um [[$db findMaster $tap_master] getWidth]]
+proc on_sites {x direction} {
+  global strip_x0 site_width
+  set sites [expr {($x - $strip_x0) / $site_width}]
+  set sites [expr {$direction > 0 ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+  expr {$strip_x0 + $sites * $site_width}
 }
 
 # State memories: two columns, pin edges inward. In each column one memory stands
-# on the core's south edge and the other below the y buffer, with room for the
-# buffer's pins, so that the band's buses cross the strip between them.
+# on the core's south edge and the other column_gap above it, so that the band's
+# buses cross the strip between them. Each column stands ybuf_room inside the
+# strip's edge, which leaves the station and a y-buffer macro behind it.
 set state [$db findMaster $state_master]
 set state_width [um [$state getWidth]]
 set state_height [um [$state getHeight]]
-set ybuf_depth [um [[$db findMaster $ybuf_master] getWidth]]
-set north_y [expr {$core_y1 - $ybuf_depth - $ybuf_clearance - $state_height}]
-set west_x [expr {$strip_x0 + $station_room * $strip_width}]
-set east_x [expr {$strip_x1 - $station_room * $strip_width - $state_width}]
+set ybuf [$db findMaster $ybuf_master]
+set ybuf_width [um [$ybuf getWidth]]
+set ybuf_height [um [$ybuf getHeight]]
+set north_y [expr {$core_y0 + $state_height + $column_gap}]
+set west_x [expr {$strip_x0 + $station_room + $ybuf_width + $ybuf_gap}]
+set east_x [expr {$strip_x1 - $station_room - $ybuf_width - $ybuf_gap - $state_width}]
 foreach column [list [list $state_west $west_x MY] [list $state_east $east_x R0]] {
   lassign $column patterns x orient
   set insts [macros_of $state_master $patterns]
@@ -146,15 +150,15 @@ foreach column [list [list $state_west $west_x MY] [list $state_east $east_x R0]
   place_on_tracks [lindex $insts 1] $x $core_y0 $orient
 }
 
-# y buffer: along the north edge, centred on the strip, turned to face south.
-set ybuf [$db findMaster $ybuf_master]
-set ybuf_length [um [$ybuf getHeight]]
+# y buffer: upright on the north edge, each macro back to back with a column's
+# north memory and its pin edge facing the station at the strip's edge. Upright,
+# its M4 pin stubs meet M4 tracks end on; turned, they would lie across them.
 set insts [macros_of $ybuf_master $ybuf_order]
 if {[llength $insts] != 2} { error "expected two y-buffer macros, found [llength $insts]" }
-set x [expr {($strip_x0 + $strip_x1 - 2 * $ybuf_length - $ybuf_gap) / 2}]
-foreach inst $insts {
-  place_on_tracks $inst $x [expr {$core_y1 - $ybuf_depth}] $ybuf_orient
-  set x [expr {$x + $ybuf_length + $ybuf_gap}]
+set ybuf_y [expr {$core_y1 - $ybuf_height}]
+set ybuf_x [list [expr {$west_x - $ybuf_gap - $ybuf_width}] [expr {$east_x + $state_width + $ybuf_gap}]]
+foreach inst $insts x $ybuf_x orient $ybuf_orients {
+  place_on_tracks $inst $x $ybuf_y $orient
 }
 
 # COLUMN CHANNELS
@@ -165,13 +169,6 @@ foreach inst $insts {
 # to channel_mouth beyond the end of its pin clearance, are therefore removed,
 # so that the channel carries wires only; the end caps go where the cut rows
 # now end.
-set cap_width [um [[$db findMaster $tap_master] getWidth]]
-proc on_sites {x direction} {
-  global strip_x0 site_width
-  set sites [expr {($x - $strip_x0) / $site_width}]
-  set sites [expr {$direction > 0 ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
-  expr {$strip_x0 + $sites * $site_width}
-}
 set channels {}
 foreach column [list $state_west $state_east] {
   set boxes [lmap inst [macros_of $state_master $column] { $inst getBBox }]
@@ -207,6 +204,31 @@ foreach column [list $state_west $state_east] {
     }
   }
 }
+
+# Y-BUFFER ESCAPE
+# The column channel continues under each y buffer to the station, and the rows
+# in front of the y buffer's pin edge, up to ybuf_pin_clearance beyond the halo
+# and the end caps, are removed, as for the state memories.
+set ybuf_channels {}
+foreach inst $insts column [list $state_west $state_east] {
+  set box [$inst getBBox]
+  set south_box [[lindex [macros_of $state_master $column] 1] getBBox]
+  set y0 [expr {[um [$south_box yMax]] + $macro_halo}]
+  set y1 [expr {[um [$box yMin]] - $macro_halo}]
+  if {[$inst getOrient] eq "R0"} {
+    set pin_x [on_sites [expr {[on_sites [expr {[um [$box xMin]] - $macro_halo}] -1] - $cap_width - $ybuf_pin_clearance}] -1]
+    lappend ybuf_channels [list [on_sites [expr {[um [$box xMin]] - $channel_mouth}] -1] $y0 [um [$south_box xMin]] $y1]
+    lappend ybuf_channels [list $pin_x [expr {$y1 + $macro_halo}] [on_sites [um [$box xMin]] 1] [um [$box yMax]]]
+  } else {
+    set pin_x [on_sites [expr {[on_sites [expr {[um [$box xMax]] + $macro_halo}] 1] + $cap_width + $ybuf_pin_clearance}] 1]
+    lappend ybuf_channels [list [um [$south_box xMax]] $y0 [on_sites [expr {[um [$box xMax]] + $channel_mouth}] 1] $y1]
+    lappend ybuf_channels [list [on_sites [um [$box xMax]] -1] [expr {$y1 + $macro_halo}] $pin_x [um [$box yMax]]]
+  }
+  puts [format "YBUF CHANNEL %.3f %.3f to %.3f %.3f um, PIN ESCAPE %.3f %.3f to %.3f %.3f um, no rows" \
+    {*}[lindex $ybuf_channels end-1] {*}[lindex $ybuf_channels end]]
+}
+lappend channels {*}$ybuf_channels
+
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_y0 [um [$box yMin]]

@@ -23,8 +23,9 @@ set m5_count [expr {int(floor(($strip_x1 - $strip_x0 - 2 * $macro_halo - $m5_off
 # Rails, M5 and M6 serve the strip's rows, with M5 in two sets half a pitch
 # apart, as in the slice, so that no rail runs more than 1.35 um to a strap.
 # M7 runs over the whole die, so that it also lands on the slices' M6 pins,
-# and M8 and M9 carry the current from the bumps.
-define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
+# and M8 and M9 carry the current from the bumps. The M9 straps are the top's
+# supply pins, on which the parent's bumps land.
+define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
@@ -43,15 +44,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRIDS
-# The slices take the M7 straps on their M6 pins. The state memories have their
-# supplies on M4 stripes along their length, which the M5 straps cross; the y
-# buffer is turned, so its M4 stripes run north and south and M6 crosses them.
+# The slices take the M7 straps on their M6 pins. The state memories and the y
+# buffer stand upright, with their supplies on M4 stripes across their width,
+# which the M5 straps cross.
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 define_pdn_grid -name state -macro -cells $state_master -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid state -layers {M4 M5}
 define_pdn_grid -name ybuf -macro -cells $ybuf_master -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid ybuf -layers {M4 M6}
+add_pdn_connect -grid ybuf -layers {M4 M5}
 
 pdngen
 

@@ -48,17 +48,19 @@ set band_adjustment 0.05               ;# global-route capacity held back on M6 
 
 # CENTRE STRIP MACROS
 # The state memories stand in two columns of two, either side of the CG engine,
-# with their pin edges facing it and the band's rows free between them. The y
-# buffer lies along the north edge, turned so that its pin edge faces south.
+# with their pin edges facing it and the band's rows free between them. Each
+# y-buffer macro stands upright on the north edge, back to back with a column's
+# north memory, its pin edge facing the station at the strip's edge.
 set state_west {*u_mem_p* *u_mem_r*}  ;# north first
 set state_east {*u_mem_x* *u_mem_diag*}
 set ybuf_order {*u_ybuf0* *u_ybuf1*}   ;# west first
-set station_room 0.12                  ;# share of the strip kept between each edge and the state memories
-set ybuf_clearance 10.0                ;# from the y buffer's pin edge to the memories below it
-set ybuf_orient R90
-set ybuf_gap 2.16                      ;# between the two y-buffer macros
+set ybuf_orients {R0 MY}               ;# pins facing west and east
+set station_room 24.0                  ;# um from each strip edge to the y buffer's pin edge
+set ybuf_gap 2.16                      ;# between a y buffer and the state memory in front of it
+set column_gap 44.92                   ;# between the south and north memory of a column
 set macro_halo 2.0
 set pin_clearance 10.0                 ;# rows removed in front of a state memory's pin edge, beyond the halo
+set ybuf_pin_clearance 6.0             ;# the same for a y buffer, whose pins stand six tracks apart
 set channel_mouth 6.0                  ;# rows also removed beyond both ends of a column's channel
 
 # TAPS
