@@ -903,6 +903,31 @@ pin to the boundary register. The band wire of an outer slice is about 270 um
 of M6 at about 12 ohm and 0.18 fF per um, which is about 80 ps of distributed
 RC on top of its driver.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level's clock tree is measured on its routed layout with extracted wires,
+at the slow and fast corners, from the clock port to every clock pin of a
+register, memory and slice. An arrival is taken midway between the early and
+the late arrival, as for the port budgets, so that the derates cancel. At the
+top a slice counts with the arrival at its clock pin plus the middle of its
+timing model's least and greatest clock tree delay at that pin's slew. The
+skew, the latest less the earliest of these arrivals, must be at most the tree
+builder's limit of 30 ps for every clock of both levels. Clock gates stand at
+the head of their own subtrees, ahead of their registers, so they are reported
+on their own and left out of the skew.
+
+Across the hierarchy, the registers of a slice are reached at the top's arrival
+at its clock pin plus the slice's own insertion delay. The slice's check
+measures that delay with its pin driven as in its constraints, so the model's
+change of delay between that slew and the slew at the top's pin is added. The
+mean arrival at each slice's registers must lie within 20 ps of the mean
+arrival at the top's registers, at both corners. Both levels' port budgets
+count from the mean arrival at their own registers, so an offset between the
+two means shifts every path between the levels against budgets that each level
+closed alone. 20 ps is the hold budget that the slice's budgets give those
+paths, the minimum input delay of ``dl_*`` and ``rst_n``.
+
 Floorplan and power of the slice
 --------------------------------
 
