@@ -135,32 +135,30 @@ ci:
 	$(call ci_step,slice scan shift,$(MAKE) --no-print-directory slice-scan-sim)
 	$(call ci_step,slice gate-level bench,$(MAKE) --no-print-directory slice-gatesim)
 	$(call ci_step,slice views,$(MAKE) --no-print-directory slice-views)
-	$(call ci_step,top flow,$(MAKE) --no-print-directory top-global-route)
+	$(call ci_step,top flow,$(MAKE) --no-print-directory top-final)
 	$(call ci_step,top floorplan check,$(MAKE) --no-print-directory top-floorplan-check)
 	$(call ci_step,top early,signoff run signoff/cgd_top.toml --early $(TOP)/7_place.def --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS))
 	$(call ci_step,top flow check,$(MAKE) --no-print-directory top-flow-check)
 	$(call ci_step,top equivalence,$(MAKE) --no-print-directory top-equiv)
+	$(call ci_step,top scan shift,$(MAKE) --no-print-directory top-scan-sim)
+	$(call ci_step,slice clock tree,$(MAKE) --no-print-directory slice-clock-check)
 	$(call ci_step,cells and SLVT share,$(MAKE) --no-print-directory cells-check)
 
 # Cells as placed in the four slices and the top, and the SLVT share of each level,
 # on the last stage that CI reaches at each level.
-cells-check: $(SLICE)/11_final.odb $(TOP)/9_global_route.odb
-	$(PYTHON) flow/check_cells.py --slice $(SLICE)/11_final.def --top $(TOP)/9_global_route.def
+cells-check: $(SLICE)/11_final.odb $(TOP)/11_final.odb
+	$(PYTHON) flow/check_cells.py --slice $(SLICE)/11_final.def --top $(TOP)/11_final.def
 
-# The top's netlist at global route against its RTL, with the slices and memories
-# compared at their pins, scan_en held at 0 and the scan outputs left out.
-$(TOP)/9_global_route.v: $(TOP)/9_global_route.odb
-	$(call place_and_route,top,$(TOP),9_global_route_netlist,top/netlist,$(TOP_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/9_global_route.odb STAGE_NAME=9_global_route)
-
-top-equiv: $(TOP)/9_global_route.v
-	$(call prove_equal,cgd_top,$(TOP)/equiv,$(TOP)/9_global_route.v,$(TOP)/synth_stages,$(TOP_RTL),$(call level_libs,top),$(call design_clocks,designs/cgd_top.json),scan_en=0,scan_out)
+# The top's final netlist against its RTL, with the slices and memories compared
+# at their pins, scan_en held at 0 and the scan outputs left out.
+top-equiv: $(TOP)/11_final.odb
+	$(call prove_equal,cgd_top,$(TOP)/equiv,$(TOP)/11_final.v,$(TOP)/synth_stages,$(TOP_RTL),$(call level_libs,top),$(call design_clocks,designs/cgd_top.json),scan_en=0,scan_out)
 
 slice-flow-check: $(SLICE)/11_final.odb
 	$(PYTHON) flow/check_flow.py --level slice
 
-# The top's flow ends at the global route.
-top-flow-check: $(TOP)/9_global_route.odb
-	$(PYTHON) flow/check_flow.py --level top --through 9_global_route
+top-flow-check: $(TOP)/11_final.odb
+	$(PYTHON) flow/check_flow.py --level top
 
 # The final netlist against the RTL, in functional mode: scan_en held at 0 and the
 # scan outputs, which the RTL ties low, left out of both.
@@ -302,3 +300,27 @@ eco-gatesim: $(ECO)/11_final.odb
 	done
 
 .PHONY: eco-gatesim
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the ECO included, then the sign-off command on
+# each and the project's own checks. Each step runs even when an earlier one fails;
+# the list of failed steps ends the run.
+LEVEL_SIGNOFF_JOBS ?= 4
+.PHONY: slice-signoff top-signoff signoff
+slice-signoff: $(SLICE)/views.ready
+	signoff run signoff/cgd_slice.toml --out build/signoff_slice -j $(SIGNOFF_JOBS)
+
+top-signoff: $(TOP)/11_final.odb
+	signoff run signoff/cgd_top.toml --out build/signoff_top -j $(LEVEL_SIGNOFF_JOBS)
+
+SIGNOFF_STEPS := slice-final slice-views top-final eco-layout \
+  slice-signoff top-signoff eco-signoff \
+  slice-flow-check slice-check slice-equiv slice-scan-sim slice-gatesim slice-clock-check \
+  top-flow-check top-floorplan-check top-equiv top-scan-sim top-clock-check top-flat-timing cells-check \
+  eco-check eco-equiv eco-scan-sim eco-gatesim
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "SIGNOFF STEP $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; echo "SIGNOFF STEPS PASSED"

@@ -260,6 +260,21 @@ While the APB side is in reset, ``pready`` is 0. A transfer may be offered in
 the first cycle after either reset pin rises; it waits until the synchronized
 reset has ended and then completes normally.
 
+Scan
+----
+
+``scan_en`` is 0 in functional use. In test it is 1 for a shift, during
+which every register takes ``scan_in`` of its chain and ``scan_out`` gives
+the last bit, with ``clk`` and ``pclk`` at the shift rate of 100 MHz. Chains
+32 to 38 shift on ``clk`` and chain 39 on ``pclk``. Chains 0 to 31 pass
+through the slices on ``clk``.
+
+``scan_en`` must be stable for at least 14 ``clk`` periods (9.9 ns) before
+an active edge of either clock, which one shift period allows. Its wiring
+fans out across the die and into all four slices, and the layout and flat
+timing take its paths over 14 periods, while the sign-off modes hold it at
+0 or 1.
+
 Order of requests that meet
 ---------------------------
 

@@ -34,7 +34,9 @@ import tomllib
 
 STAGES = ["synth", "1_floorplan", "2_pins", "3_pdn", "4_scan_swap", "5_global_place", "6_scan_stitch",
           "7_place", "8_cts", "9_global_route", "10_detail_route", "11_final"]
-REPORTED = {"7_place", "8_cts", "9_global_route", "11_final"}
+LEVEL_STAGES = {"slice": STAGES, "top": STAGES[:-1] + ["10_eco", "11_final"]}
+REPORTED = {"7_place", "8_cts", "9_global_route", "10_eco", "11_final"}
+ROUTED = ("10_detail_route", "10_eco")
 HOLD_FROM = "8_cts"
 SUPPLY_NETS = ("VDD", "VSS")
 ITEMS = ("unconstrained", "unmatched", "placement", "supply", "wiring", "drc", "setup", "hold")
@@ -90,7 +92,7 @@ def read_pending(files, design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True)
-    parser.add_argument("--through", default=STAGES[-1], choices=STAGES)
+    parser.add_argument("--through", default="11_final", choices=LEVEL_STAGES["top"])
     parser.add_argument("--build", help="the level's build folder (default build/DESIGN)")
     parser.add_argument("--pending", nargs="*", type=pathlib.Path, default=[ROOT / "signoff" / "pending"])
     parser.add_argument("--messages", type=pathlib.Path, default=ROOT / "tools" / "flow_messages.toml")
@@ -99,7 +101,10 @@ def main():
     design = design_name(args.level)
     build = pathlib.Path(args.build or f"build/{design}")
     messages = load_messages(args.messages)
-    stages = STAGES[:STAGES.index(args.through) + 1]
+    level_stages = LEVEL_STAGES.get(args.level, STAGES)
+    if args.through not in level_stages:
+        sys.exit(f"the {args.level} flow has no stage {args.through}")
+    stages = level_stages[:level_stages.index(args.through) + 1]
     broken = []                                   # never pending
     found = []                                    # (item, stage, line)
     notes = []
@@ -153,7 +158,7 @@ def main():
         setup, hold_slow, hold_fast, line = figures[last]
         if setup < 0:
             fault("setup", last, line)
-        if STAGES.index(last) < STAGES.index(HOLD_FROM):
+        if stages.index(last) < stages.index(HOLD_FROM):
             notes.append(f"{last}: hold is repaired only behind the clock tree, so it is not judged here")
         elif hold_slow < 0 or hold_fast < 0:
             fault("hold", last, line)
@@ -162,24 +167,29 @@ def main():
                          + (", judged" if stage == last else ""))
 
     # DETAILED ROUTE
-    if "10_detail_route" in stages and "10_detail_route" in logs:
-        lines = logs["10_detail_route"]
+    # The last stage that routes in detail is judged; an earlier one is noted.
+    routed = [stage for stage in stages if stage in ROUTED and stage in logs]
+    for stage in routed:
+        lines = logs[stage]
         counts = [int(m.group("count")) for line in lines for r in messages["routing"]["violations"] for m in [r.search(line)] if m]
         if not counts or not matching(lines, messages["routing"]["complete"]):
-            broken.append("10_detail_route: no violation count, or the route did not complete")
-        elif counts[-1]:
-            fault("drc", "10_detail_route", f"{counts[-1]} violations after the last iteration")
-        report = build / "10_detail_route_drc.rpt"
+            broken.append(f"{stage}: no violation count, or the route did not complete")
+        notes.append(f"{stage}: {counts[-1] if counts else '?'} violations after the last iteration"
+                     + (", judged" if stage == routed[-1] else ""))
+        if stage != routed[-1]:
+            continue
+        if counts and counts[-1]:
+            fault("drc", stage, f"{counts[-1]} violations after the last iteration")
+        report = build / f"{stage}_drc.rpt"
         if not report.exists():
-            broken.append(f"10_detail_route: no report {report}")
+            broken.append(f"{stage}: no report {report}")
         else:
             text = report.read_text(errors="replace")
             entries = matching(text.splitlines(), messages["routing"]["report_entry"])
             if text.strip() and not entries:
-                broken.append(f"10_detail_route: {report} is not empty but holds no violation that can be read")
+                broken.append(f"{stage}: {report} is not empty but holds no violation that can be read")
             for line in entries[:20]:
-                fault("drc", "10_detail_route", f"{report.name}: {line}")
-        notes.append(f"10_detail_route: {counts[-1] if counts else '?'} violations after the last iteration")
+                fault("drc", stage, f"{report.name}: {line}")
 
     # FINAL
     if "11_final" in stages and "11_final" in logs:
@@ -204,13 +214,14 @@ def main():
             fault("wiring", "11_final", f"{wiring[0]} wiring faults (opens or unrouted nets)")
         setup_report = build / "11_final_setup.rpt"
         written = [m.group("path") for line in lines for r in messages["stage"]["written"] for m in [r.search(line)] if m]
+        written += [line.split(" ", 1)[1] for line in lines if line.startswith("REPORT ")]
         if not setup_report.exists() or not any(pathlib.Path(p).name == setup_report.name for p in written):
             broken.append(f"11_final: no report {setup_report} of check_setup from this run")
         else:
             for line in [line for line in setup_report.read_text(errors="replace").splitlines() if line.strip()][:20]:
                 fault("unconstrained", "11_final", f"{setup_report.name}: {line}")
     not_judged = []
-    if "10_detail_route" not in stages:
+    if not any(stage in ROUTED for stage in stages):
         not_judged.append("drc")
     if "11_final" not in stages:
         not_judged += ["unconstrained", "wiring", "supply pins", "supply grid", "placement of the final stage"]

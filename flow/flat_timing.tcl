@@ -36,7 +36,9 @@ dict for {corner kit} $corners {
 
 # CONSTRAINTS
 # The top's constraints at the mode's periods, with scan_en left free, so that
-# no clock gate is held and every register keeps its clock.
+# no clock gate is held and every register keeps its clock. As in the layout
+# flow, scan_en's paths take 14 core periods: it changes only at the shift rate,
+# and across the die and into the slices its tree is about 2.7 ns deep.
 if {$mode eq "shift"} {
   set clk_period 10000
   set pclk_period 10000
@@ -48,7 +50,7 @@ if {$mode eq "shift"} {
 }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-source constraints/cgd_top.sdc
+source constraints/cgd_top_flow.sdc
 set_propagated_clock [all_clocks]
 
 # The slice's register file has a typical view only, as in the slice's own constraints.
@@ -57,37 +59,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # CHECKS
 # Unclocked registers and unconstrained endpoints fail the run, as do setup at
-# the slow corner and hold at both. check_setup also names input ports that
-# drive nothing (the unread tlast inputs and the unused APB data bits) and the
-# reset synchronizers' first stages, which only the set_max_delay from the reset
-# pins bounds. Those, ports with no load and ends with a timed path are not counted.
-with_output_to_variable unclocked { check_setup -verbose -no_clock }
-with_output_to_variable listed { check_setup -verbose -unconstrained_endpoints }
-set unclocked_pins {}
-foreach line [split $unclocked "\n"] {
-  if {[string match "  *" $line]} { lappend unclocked_pins [string trim $line] }
-}
-set unconstrained {}
-set unloaded {}
-set bounded {}
-set reset_ports [get_ports {rst_n presetn}]
-foreach line [split $listed "\n"] {
-  if {![string match "  *" $line]} continue
-  set name [string trim $line]
-  set port [get_ports -quiet $name]
-  if {[llength $port] && [get_property $port direction] eq "input"} {
-    set net [get_nets -quiet -of_objects $port]
-    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      lappend unloaded $name
-      continue
-    }
-  }
-  with_output_to_variable path { report_checks -to $name -path_delay max -format end }
-  if {![string match "*No paths found*" $path] && [string match "*slack*" $path]} continue
-  with_output_to_variable path { report_checks -unconstrained -from $reset_ports -to $name -path_delay max }
-  if {[string match "*Startpoint*" $path]} { lappend bounded $name; continue }
-  lappend unconstrained $name
-}
+# the slow corner and hold at both.
+source flow/top/constraint_gaps.tcl
+set gaps [constraint_gaps]
+set unclocked_pins [dict get $gaps unclocked]
+set unconstrained [concat [dict get $gaps unconstrained] [dict get $gaps no_input_delay]]
+set unloaded [dict get $gaps unloaded]
+set bounded [dict get $gaps bounded]
 set failures {}
 if {[llength $unclocked_pins]} { lappend failures "[llength $unclocked_pins] unclocked registers" }
 if {[llength $unconstrained]} { lappend failures "[llength $unconstrained] unconstrained endpoints" }

@@ -39,15 +39,17 @@ $(eval $(call top_stage,7_place,top/place,$(TOP)/6_scan_stitch.odb,IN_DB=$(TOP)/
 $(eval $(call top_stage,8_cts,top/cts,$(TOP)/7_place.odb,IN_DB=$(TOP)/7_place.odb))
 $(eval $(call top_stage,9_global_route,top/global_route,$(TOP)/8_cts.odb,IN_DB=$(TOP)/8_cts.odb))
 $(eval $(call top_stage,10_detail_route,detail_route,$(TOP)/9_global_route.odb,IN_DB=$(TOP)/9_global_route.odb))
-$(eval $(call top_stage,11_final,top/final,$(TOP)/10_detail_route.odb,IN_DB=$(TOP)/10_detail_route.odb))
+$(eval $(call top_stage,10_eco,top/eco,$(TOP)/10_detail_route.odb,IN_DB=$(TOP)/10_detail_route.odb))
+$(eval $(call top_stage,11_final,top/final,$(TOP)/10_eco.odb flow/top/constraint_gaps.tcl,IN_DB=$(TOP)/10_eco.odb))
 
-.PHONY: top-floorplan-check top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-route-check top-drop top-early top-picture top-routed-picture top-flat-timing
+.PHONY: top-floorplan-check top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-route-check top-drop top-early top-picture top-routed-picture top-flat-timing
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/4_scan_swap.odb
 top-place: $(TOP)/7_place.odb
 top-cts: $(TOP)/8_cts.odb
 top-global-route: $(TOP)/9_global_route.odb
 top-route: $(TOP)/10_detail_route.odb
+top-eco: $(TOP)/10_eco.odb
 top-final: $(TOP)/11_final.odb
 
 # CHECKS
@@ -82,12 +84,51 @@ FLAT := $(TOP)/flat
 TOP_SIGNOFF ?= $(FLAT)/cgd_top
 SLICE_SIGNOFF ?= $(FLAT)/cgd_slice
 .PHONY: top-flat-inputs
-top-flat-inputs: $(TOP)/11_final.odb
+top-flat-inputs: $(FLAT)/cgd_top/parasitics/SS.spef $(FLAT)/cgd_slice/parasitics/SS.spef
+
+$(FLAT)/cgd_top/parasitics/SS.spef: $(TOP)/11_final.odb flow/top/level_parasitics.tcl
 	mkdir -p $(FLAT)
 	$(call place_and_route,top,$(FLAT),cgd_top_parasitics,top/level_parasitics,$(TOP_SDC),OUT_DIR=$(FLAT)/cgd_top IN_DB=$(TOP)/11_final.odb)
+
+$(FLAT)/cgd_slice/parasitics/SS.spef: $(SLICE_DIR)/11_final.odb flow/top/level_parasitics.tcl
+	mkdir -p $(FLAT)
 	$(call place_and_route,slice,$(FLAT),cgd_slice_parasitics,top/level_parasitics,$(SLICE_SDC),OUT_DIR=$(FLAT)/cgd_slice IN_DB=$(SLICE_DIR)/11_final.odb)
 
-top-flat-timing:
+# CLOCK TREES
+# Insertion delay and skew of each level's tree on its routed layout with extracted
+# wires, and at the top across the hierarchy into the slices' own trees, whose
+# figures come from the slice's report.
+SLICE_CLOCK := $(SLICE_DIR)/clock_check
+TOP_CLOCK := $(TOP)/clock_check
+CLOCK_LINES := "^PARASITICS\|^UNCLOCKED\|^CLOCK \|^HIER\|^Error"
+
+# $(call check_clocks,LEVEL,OUT_DIR,SDC,ENVIRONMENT)
+check_clocks = mkdir -p $(2); LEVEL=$(1) OUT_DIR=$(2) SDC=$(3) $(4) \
+  $(PNR) -threads $(THREADS) -exit -no_splash -log $(2)/clock_check.log flow/clock_check.tcl > /dev/null 2>&1; \
+  status=$$?; grep -h $(CLOCK_LINES) $(2)/clock_check.log; exit $$status
+
+.PHONY: slice-clock-check top-clock-check
+slice-clock-check: $(FLAT)/cgd_slice/parasitics/SS.spef
+	@$(call check_clocks,slice,$(SLICE_CLOCK),$(SLICE_SDC),IN_DB=$(SLICE_DIR)/11_final.odb SPEF_DIR=$(FLAT)/cgd_slice/parasitics \
+	  CLOCKS="$(call design_clocks,designs/cgd_slice.json)")
+
+# The slice's own check runs first, for its report.
+top-clock-check: slice-clock-check $(FLAT)/cgd_top/parasitics/SS.spef
+	@$(call check_clocks,top,$(TOP_CLOCK),$(TOP_FLOW_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/11_final.odb \
+	  SPEF_DIR=$(FLAT)/cgd_top/parasitics SLICE_CLOCKS=$(SLICE_CLOCK)/clock_check.rpt CLOCKS="$(call design_clocks,designs/cgd_top.json)")
+
+# SCAN SHIFT
+# Every chain of the final top netlist shifted, the slices' chains through the
+# slice's own routed netlist.
+.PHONY: top-scan-sim
+top-scan-sim: $(TOP)/11_final.odb $(SLICE_DIR)/11_final.odb
+	mkdir -p $(TOP)/scan_sim
+	$(call cell_models,$(TOP)/scan_sim/cells.v,$(call level_libs,top))
+	GATE_SIM=$(GATE_SIM) tests/scan/run.sh --slice $(SLICE_DIR)/11_final.v $(SLICE_DIR)/6_scan_stitch.log $(TOP)/scan_sim \
+	  $(TOP)/11_final.v $(TOP)/6_scan_stitch.log tests/scan/cgd_top_scan_tb.sv $(TOP)/scan_sim/cells.v \
+	  tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x128.sv
+
+top-flat-timing: top-flat-inputs
 	for mode in func shift; do \
 	  FLAT_MODE=$$mode OUT_DIR=$(TOP)/flat_timing TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) \
 	    $(PNR) -threads $(THREADS) -exit -no_splash -log $(TOP)/flat_timing_$$mode.log flow/flat_timing.tcl > /dev/null 2>&1 \

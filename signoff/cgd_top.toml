@@ -186,11 +186,14 @@ from = ["u_apb.u_core.measure_word*"]
 reason = "the measurement word changes only when a request is answered, and the APB side takes it behind the synchronized acknowledge"
 
 # POWER
+# A slice draws what its own sign-off measured on the workload at TT (90.05 mW),
+# since its timing view carries no power.
 # Micro-bumps at a 40 um pitch, VDD and VSS in a checkerboard, as 16 um pads
 # centred on the die; each pad feeds at three points along each of its net's M9
 # straps that lie under it. flow/top/drop_check.tcl writes these lines from the
 # placed layout, and they are copied here when the outline or the straps move.
 [power]
+macro_mw.cgd_slice = 90.1
 sources.VDD = [
   ["M9", 72.560, 38.780],
   ["M9", 72.560, 44.780],

@@ -38,4 +38,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $out_dir/11_final.spef
 report_clock_skew
 report_check_types -max_slew -max_capacitance -violators
+source flow/top/constraint_gaps.tcl
+set gaps [constraint_gaps]
+set report [open $out_dir/11_final_setup.rpt w]
+foreach kind {unclocked no_input_delay unconstrained} {
+  foreach name [dict get $gaps $kind] { puts $report "$kind $name" }
+}
+close $report
+puts "REPORT $out_dir/11_final_setup.rpt"
+puts "SET APART inputs that drive nothing: [dict get $gaps unloaded]; reset pins under set_max_delay: [dict get $gaps reset_pins];\
+ ends bounded from the reset pins alone: [dict get $gaps bounded]"
 stage_report 11_final

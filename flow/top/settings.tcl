@@ -143,6 +143,10 @@ set repair_effort high
 set setup_margin 10                    ;# ps
 set hold_margin 10                     ;# ps
 
+# ECO
+set eco_setup_margin 15                ;# ps, on the routed layout's extraction
+set eco_hold_margin 3                  ;# ps; at 10 ps the first round took 7,686 buffers for 715 ends
+
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

@@ -1,0 +1,73 @@
+set clock_tree_built 1
+source flow/load.tcl
+source flow/top/band.tcl
+
+# EXTRACTED WIRES
+# The repair reads the routed layout's own parasitics, so that it sees the paths
+# that the final stage and sign-off see, not the global route's estimate.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+stage_report 10_eco_before
+
+# REPAIR ROUNDS
+# Each round repairs on the routed layout's extraction, legalizes only the new and
+# resized cells around the cells in place, and routes again only their nets. A
+# second round takes the paths that the first round's new wires moved.
+proc eco_round {round} {
+  global block out_dir signal_layers clock_layers platform_dir eco_setup_margin eco_hold_margin
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_layer_adjustments
+  global_route -start_incremental
+  set_repair_effort high
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    if {[[$inst getMaster] getName] ne [lindex [dict get $placed $name] 0]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement
+
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+  }
+  set unrouted 0
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $placed]}]
+  puts "ECO round $round: $added cells added, [llength $held] held, $unrouted of [dict size $changed] changed nets unrouted"
+  global_route -end_incremental -congestion_report_file $out_dir/10_eco_congestion_$round.rpt
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $out_dir/10_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  stage_report 10_eco_round_$round
+}
+
+eco_round 1
+eco_round 2
+stage_report 10_eco
+save_stage 10_eco
