@@ -177,13 +177,28 @@ module cgd_slice_ctrl (
   end
 
   // RULES OF THE TOP
+  // The rules hold only once the top has held the slice in reset for 16 cycles. At
+  // power-up, until the top's own reset reaches it, the top's commands and the
+  // slice's reset line carry random values. These registers feed only the checks.
+  logic [4:0] reset_cycles;
+  logic       rules_armed;
+
+  initial reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_cycles[4])
+      reset_cycles <= reset_active ? reset_cycles + 5'd1 : 5'd0;
+  end
+
+  assign rules_armed = reset_cycles[4];
+
   // Pass commands at least S cycles apart, so the row counter is free or on its last row.
-  pass_spacing: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
+  pass_spacing: assert property (@(posedge clk) disable iff (reset_active !== 1'b0 || !rules_armed)
     pass_start |-> !(count_valid && count_row != LAST_ROW));
 
   // No YSMP beat while a matched-filter pass has y reads to come. The beat changes the
   // y registers for reads from the next cycle on, and stage 6 makes the reads.
-  ysmp_after_y_reads: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
+  ysmp_after_y_reads: assert property (@(posedge clk) disable iff (reset_active !== 1'b0 || !rules_armed)
     y_load |-> !(|(stage_valid[Y_READ-1:FIRST] & stage_mf[Y_READ-1:FIRST])
                  || (stage_valid[Y_READ] && stage_mf[Y_READ] && stage_row[Y_READ] != LAST_ROW)));
 
