@@ -22,6 +22,13 @@ proc set_repair_effort {effort} {
   set_effort $effort
 }
 
+# ESTIMATES FROM THE EXTRACTION RULES
+# Wire estimates after this follow the kit's extraction rules, until the next
+# set_wire_rc or set_layer_rc.
+proc estimate_wires_by_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
 # CLOCK TREE WITH COPIED CLOCK GATES
 # Clock gates may be copied per sink cluster, so that no gate is clocked far ahead
 # of the registers it feeds.
