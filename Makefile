@@ -68,8 +68,10 @@ $(SLICE)/cgd_slice.lef: $(SLICE)/11_final.odb flow/slice/abstract.tcl flow/slice
 $(SLICE)/cgd_slice_%.lib: $(SLICE)/11_final.odb flow/slice/timing_model.tcl $(SLICE_VIEWS_SDC) flow/platform.tcl
 	$(call place_and_route,slice,$(SLICE),timing_model_$*,slice/timing_model,$(SLICE_VIEWS_SDC),IN_DB=$(SLICE)/11_final.odb VIEW_CORNER=$*)
 
-$(SLICE)/final.gds: $(SLICE)/11_final.odb
-	cp $(SLICE)/11_final.gds $@
+$(SLICE)/final.gds: $(SLICE)/11_final.odb flow/slice/view_gds.py
+	klayout -zz -r flow/slice/view_gds.py -rd layout=$(SLICE)/11_final.gds -rd out=$@ > $(SLICE)/view_gds.log 2>&1 \
+	  || { tail -5 $(SLICE)/view_gds.log; exit 1; }
+	@grep -h "^VIEW" $(SLICE)/view_gds.log
 
 $(SLICE)/views.ready: $(SLICE)/cgd_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/cgd_slice_$(corner).lib) $(SLICE)/final.gds
 	touch $@
@@ -246,8 +248,10 @@ $(ECO)/11_final.odb: $(ECO)/eco_route.odb flow/final.tcl
 	$(call place_and_route,slice,$(ECO),11_final,final,$(SLICE_SDC),IN_DB=$(ECO)/eco_route.odb)
 	@grep -h "^FIGURES" $(ECO)/11_final.log
 
-$(ECO)/final.gds: $(ECO)/11_final.odb
-	cp $(ECO)/11_final.gds $@
+$(ECO)/final.gds: $(ECO)/11_final.odb flow/slice/view_gds.py
+	klayout -zz -r flow/slice/view_gds.py -rd layout=$(ECO)/11_final.gds -rd out=$@ > $(ECO)/view_gds.log 2>&1 \
+	  || { tail -5 $(ECO)/view_gds.log; exit 1; }
+	@grep -h "^VIEW" $(ECO)/view_gds.log
 
 .PHONY: eco-layout
 eco-layout: $(ECO)/final.gds
@@ -310,7 +314,7 @@ LEVEL_SIGNOFF_JOBS ?= 4
 slice-signoff: $(SLICE)/views.ready
 	signoff run signoff/cgd_slice.toml --out build/signoff_slice -j $(SIGNOFF_JOBS)
 
-top-signoff: $(TOP)/11_final.odb
+top-signoff: $(TOP)/final.gds
 	signoff run signoff/cgd_top.toml --out build/signoff_top -j $(LEVEL_SIGNOFF_JOBS)
 
 SIGNOFF_STEPS := slice-final slice-views top-final eco-layout \

@@ -7,7 +7,7 @@ SLICE_VIEWS := $(SLICE_DIR)/cgd_slice.lef $(SLICE_DIR)/cgd_slice_SS.lib $(SLICE_
 TOP_RTL := $(filter-out rtl/cgd_slice.sv,$(call design_files,designs/cgd_top.json))
 TOP_SDC := constraints/cgd_top.sdc
 TOP_FLOW_SDC := constraints/cgd_top_flow.sdc
-TOP_FLOW := flow/load.tcl flow/platform.tcl flow/top/settings.tcl flow/top/band.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
+TOP_FLOW := flow/load.tcl flow/platform.tcl tools/layout_hooks.tcl flow/top/settings.tcl flow/top/band.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
 
 $(TOP):
 	mkdir -p $@
@@ -42,6 +42,13 @@ $(eval $(call top_stage,10_detail_route,detail_route,$(TOP)/9_global_route.odb,I
 $(eval $(call top_stage,10_eco,top/eco,$(TOP)/10_detail_route.odb,IN_DB=$(TOP)/10_detail_route.odb))
 $(eval $(call top_stage,11_final,top/final,$(TOP)/10_eco.odb flow/top/constraint_gaps.tcl,IN_DB=$(TOP)/10_eco.odb))
 
+# GDS
+# The slices' own GDS merged into the top's, which leaves them empty.
+$(TOP)/final.gds: $(TOP)/11_final.odb $(SLICE_DIR)/final.gds flow/top/merge_gds.py
+	klayout -zz -r flow/top/merge_gds.py -rd top=$(TOP)/11_final.gds -rd blocks=$(SLICE_DIR)/final.gds -rd out=$@ \
+	  > $(TOP)/merge_gds.log 2>&1 || { tail -5 $(TOP)/merge_gds.log; exit 1; }
+	@grep -h "^MERGED\|^WROTE" $(TOP)/merge_gds.log
+
 .PHONY: top-floorplan-check top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-route-check top-drop top-early top-picture top-routed-picture top-flat-timing
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/4_scan_swap.odb
@@ -50,7 +57,7 @@ top-cts: $(TOP)/8_cts.odb
 top-global-route: $(TOP)/9_global_route.odb
 top-route: $(TOP)/10_detail_route.odb
 top-eco: $(TOP)/10_eco.odb
-top-final: $(TOP)/11_final.odb
+top-final: $(TOP)/11_final.odb $(TOP)/final.gds
 
 # CHECKS
 # Overflow and the band's use of a global route of the placement, which is not kept.

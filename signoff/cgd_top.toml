@@ -8,7 +8,7 @@ slice_dir = "build/cgd_slice"
 [files]
 synth = "build/cgd_top/synth.v"
 def = "build/cgd_top/11_final.def"
-gds = "build/cgd_top/11_final.gds"
+gds = "build/cgd_top/final.gds"
 
 # MODES
 [[mode]]

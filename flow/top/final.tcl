@@ -25,13 +25,13 @@ check_power_grid -net VSS
 
 # VIEWS
 # The database and DEF are written ahead of extraction, which drops the router's
-# patches. The GDS takes the slice's own layout for its four instances; the
-# memories have no drawn layout in the kit.
+# patches. The GDS leaves the slices empty, and the memories have no drawn layout
+# in the kit; the slice's own GDS is merged into it afterwards.
 save_stage 11_final
 write_verilog $out_dir/11_final.v
 write_layout_gds $platform_dir/KLayout/asap7.lyt \
-  [concat [lmap vt $flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }] [list $slice_gds]] \
-  {fake.*} $out_dir/11_final.gds
+  [lmap vt $flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }] \
+  "fake.*|$slice_master" $out_dir/11_final.gds
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
