@@ -917,6 +917,16 @@ builder's limit of 30 ps for every clock of both levels. Clock gates stand at
 the head of their own subtrees, ahead of their registers, so they are reported
 on their own and left out of the skew.
 
+At the top, the tree builder takes the registers, the memories and the four
+slices' clock pins as sinks of one tree. A slice's timing view gives the
+insertion delay of its own tree, so the builder reaches its pin that much
+earlier than the top's registers. The clock-tree and global-route stages
+estimate wires from the kit's extraction rules: with the flow's own values a
+clock wire came out about twice as slow as extracted, and a tree balanced on
+them reached ``u_slice0`` and ``u_slice3`` 23 and 29 ps before the top's
+registers once routed. Taking the memories off the tree and hanging each on a
+buffer of its own, as first built, spread them over 147 ps.
+
 Across the hierarchy, the registers of a slice are reached at the top's arrival
 at its clock pin plus the slice's own insertion delay. The slice's check
 measures that delay with its pin driven as in its constraints, so the model's
@@ -1779,7 +1789,10 @@ Power grid
      - strip, less 5.4 um at each edge
    * - M7
      - 0.544 um pairs at 10.8 um
-     - whole die, on the slices' M6 pins and the strip's M6
+     - strip and channels, on the strip's M6
+   * - M7 of the slices
+     - 0.544 um pairs at 1.92 um
+     - over each slice, on its M6 pins
    * - M8, M9
      - 2.0 um pairs at 7.2 um, the widest straps the layers allow
      - whole die
@@ -1787,7 +1800,8 @@ Power grid
      - their supply pins, joined to M5
      - macros
 
-Top signals use M2 to M7, and only the supplies use M8 and M9. The vias from
+Top signals use M2 to M7, and only the supplies use M8 and M9. The M9 straps
+are the top's supply pins, on which the parent's bumps land. The vias from
 M6 to M7 and from M8 to M9 take cut pitches of 0.078 and 0.114 um, wider than
 the grid generator's default, for the via spacing rules. M8 and M9 get the
 extraction rules' resistance (8.4e-3 and 8.9e-3 in set_layer_rc) for the
@@ -1795,18 +1809,22 @@ layout tool's own drop analysis, because the platform gives them none.
 
 The top is fed from a modelled bump array on M9. The detector sits inside
 the SoC under its bump field, not at pads on the die's edge, so we model a
-micro-bump array at a 40 um pitch, a usual pitch for micro-bumps, with VDD and
-VSS in a checkerboard. Each rail's bumps are then 56.6 um apart on the
-diagonals. Each pad is 16 um square, and the array is centred on the die.
-Sign-off takes the points where the pad's own M9 straps lie under it, three
-along each strap, as the supply's sources (power.sources), which gives 25 VDD
-and 26 VSS pads on this outline.
+fine-pitch micro-bump array at a 25 um pitch with VDD and VSS in a
+checkerboard. Each rail's bumps are then 35.4 um apart on the diagonals. Each
+pad is 12 um square, and the array is centred on the die. Sign-off takes the
+points where the pad's own M9 straps lie under it, three along each strap, as
+the supply's sources (power.sources).
 The points follow the outline and the M9 straps, so they are written anew
 when either moves.
 
 The static drop limit is 3% per rail, 1.0% in the slice and 2.0% at the top.
 The top's share is counted from the bumps to the slices' M6 pins and to the
-strip's cells. The macros are taken at 3.0 mW each in the analysis.
+strip's cells. The memories are taken at 3.0 mW each in the analysis, and each
+slice at the 90.1 mW that its own sign-off measured. The slice's M6 pins stop
+at the band, so a slice's whole current enters through the straps above and
+below it. With the core's M7 alone over the slices and bumps at a 40 um pitch,
+sign-off read 6.1% (runs/top_routed.rst). With the slices' own M7 and the
+bumps at 25 um, the same analysis on the grid alone gave 1.7%.
 
 The lower grid carries most of the drop. Fed along every M9 strap instead of
 at the bumps, the first grid (M5 of 0.12 um at 5.4 um) dropped 3.7% at SS, and

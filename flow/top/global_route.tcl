@@ -1,5 +1,7 @@
+set clock_tree_built 1
 source flow/load.tcl
 source flow/top/band.tcl
+estimate_wires_by_rules $platform_dir/rcx_patterns.rules
 
 # GLOBAL ROUTE
 # Signals use M2 to M7 with the band's adjustments; M8 and M9 hold only the supplies.
@@ -13,7 +15,6 @@ report_band $out_dir/9_global_route.guide
 # The repair changes only the cells of failing paths. Sizing and buffering the
 # whole design here took 9,800 buffers for 99 failing ends of -31 ps, and the
 # incremental route overflowed by 460 tracks where it had 135 before.
-set ::clock_tree_built 1
 estimate_parasitics -global_routing
 repair_setup_in_small_steps -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -44,11 +44,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRIDS
-# The slices take the M7 straps on their M6 pins. The state memories and the y
+# Over each slice a denser M7 of its own lands on the slice's M6 pins, in place
+# of the core's M7. With the core's straps alone, the slices' current crowded
+# into a few vias at each strap, and the drop at the bumps read 6.1%. The state memories and the y
 # buffer stand upright, with their supplies on M4 stripes across their width,
 # which the M5 straps cross.
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing $slice_m7_spacing -pitch $slice_m7_pitch -offset $slice_m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid slices -layers {M7 M8}
 define_pdn_grid -name state -macro -cells $state_master -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid state -layers {M4 M5}
 define_pdn_grid -name ybuf -macro -cells $ybuf_master -voltage_domains CORE -halo $macro_halo

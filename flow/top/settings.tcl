@@ -9,7 +9,6 @@ set slice_master cgd_slice
 set macro_names [list $state_master $ybuf_master]
 set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "build/cgd_slice"}]
 set slice_lef $slice_dir/cgd_slice.lef
-set slice_gds $slice_dir/final.gds
 set macro_lefs [concat [lmap name $macro_names { string cat $platform_dir/lef/$name.lef }] [list $slice_lef]]
 set macro_libs [lmap name $macro_names { string cat $lib_dir/$name.lib }]
 
@@ -96,6 +95,9 @@ set m7_width 0.544
 set m7_spacing 0.512
 set m7_pitch 10.8
 set m7_offset 2.0
+set slice_m7_spacing 0.416             ;# the slices' own M7 over each slice, pairs at 1.92 um
+set slice_m7_pitch 1.92
+set slice_m7_offset 0.64
 set m8_width 2.0                       ;# the widest the layer allows
 set m8_spacing 1.6
 set m8_pitch 7.2
@@ -113,9 +115,9 @@ set m9_resistance 8.9e-3
 set supply_volts 0.63
 set drop_activity 0.2
 
-# Bumps: micro-bump pads of 16 um at a 40 um pitch, VDD and VSS as on a checkerboard
-set bump_pitch 40.0
-set bump_size 16.0
+# Bumps: fine-pitch micro-bump pads of 12 um at a 25 um pitch, VDD and VSS as on a checkerboard
+set bump_pitch 25.0
+set bump_size 12.0
 
 # ROUTING
 set signal_layers M2-M7
@@ -154,7 +156,3 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30                    ;# ps
-set memory_clock_buffer BUFx4_ASAP7_75t_L
-set memory_clock_reach 40.0            ;# um from a memory's clock pin to the net that feeds its buffer
-set memory_buffer_delay 20.0           ;# ps, the buffer at the slow corner
-set memory_wire_delay 1.2              ;# ps per um of wire to the buffer, as the first tree measured
