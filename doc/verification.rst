@@ -476,12 +476,12 @@ On the current layout the proof covers 387 outputs, 876 macro pins and 7,862
 registers, and takes 19 s. A copy of the netlist with one AND2 turned into an
 OR2 fails with a difference at ``ul_data[0]``.
 
-``make top-equiv`` proves the top's netlist at its last stage (global route,
-written from that stage's database) equal to the top's RTL in the same way,
-with the four slices and the six memories compared at their pins, both clocks
-listed and ``scan_en`` held at 0. On commit 3841e18 it took 31 s and was
-EQUIVALENT with 10 boxes. A copy of the netlist with one AND2 turned into an
-OR2 is NOT-EQUIVALENT.
+``make top-equiv`` proves the top's final netlist, after the ECO stage,
+equal to the top's RTL in the same way, with the four slices and the six
+memories compared at their pins, both clocks listed and ``scan_en`` held at 0.
+On the layout of commit c2f6baa it was EQUIVALENT with 10 boxes. On the
+global-route netlist of commit 3841e18 a copy with one AND2 turned into an OR2
+was NOT-EQUIVALENT.
 
 Scan shift
 ~~~~~~~~~~
@@ -512,11 +512,140 @@ exits 0 and its last line is ``BENCH PASS``.
 A copy of the netlist with the SI pins of two flops swapped fails on chains 2
 and 4.
 
+``tests/scan/cgd_top_scan_tb.sv`` does the same for the top's final netlist
+(``make top-scan-sim``), with the slices' chains running through the slice's
+own routed netlist and the memories' models in place. It shifts the 39 chains
+on ``clk`` first, with ``pclk`` at rest, and then chain 39 on ``pclk`` with
+``clk`` at rest, so that a flop on the wrong clock breaks its chain. Each chain
+must be exactly its length: ``scan_out`` still unknown after one edge less
+than that, and the 256 bits of the pattern intact after it. The run script
+also checks that the chain lengths add up to the scan flops of both netlists,
+each slice counted four times (45,836).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - clock
+   * - 0, 8, 16, 24
+     - 980 (a slice's chain 0)
+     - ``clk``
+   * - the other 28 of 0 to 31
+     - 981
+     - ``clk``
+   * - 32, 33, 34, 36, 37
+     - 2,047
+     - ``clk``
+   * - 35, 38
+     - 2,048
+     - ``clk``
+   * - 39
+     - 117
+     - ``pclk``
+
+It takes about 7 s. On copies of the inputs it fails when two SI nets of a
+chain are exchanged, an SI pin is moved to another chain, a flop's clock is
+moved to the other domain, a slice's scan input is tied to its neighbour, a
+flop is bypassed (by the chain's length, or by the flop count when the log is
+changed to match), and when a length in either log is wrong. Two neighbouring
+flops swapped in order still shift as one chain of the same length, which no
+shift test can see.
+
+Clock trees
+~~~~~~~~~~~
+
+``flow/clock_check.tcl`` measures each level's tree on its routed layout with
+the extracted wires at SS and FF (``make slice-clock-check``,
+``make top-clock-check``), as the specification's section on clock trees
+defines. It fails on a skew over 30 ps, an offset over 20 ps across the
+hierarchy, an unclocked sink and a missing corner, parasitics file or slice
+report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock, corner
+     - insertion (ps)
+     - skew (ps)
+     - result
+   * - slice, ``clk``, SS
+     - 197.6 to 216.9
+     - 19.4
+     - pass
+   * - slice, ``clk``, FF
+     - 114.2 to 126.4
+     - 12.2
+     - pass
+   * - top, ``clk``, SS
+     - 379.8 to 414.5
+     - 34.7
+     - fail
+   * - top, ``clk``, FF
+     - 217.6 to 259.6
+     - 42.0
+     - fail
+   * - top, ``pclk``, SS and FF
+     - 139.1 to 147.0, 77.9 to 83.0
+     - 7.9, 5.1
+     - pass
+
+Neither level's constraints set a transition limit on clock paths, so there
+is no clock-slew check of the project's own; the kit's Liberty limits hold for
+clock pins as for others, and the sign-off command's electrical check judges
+them.
+
+These are the figures of the layout of commit c2f6baa. On the first routed
+top the memories spanned most of a skew of 146.9 ps (runs/top_tree_and_grid.rst).
+Across the hierarchy the slices' registers now lie 13.5, -7.4, -0.6 and
+19.0 ps from the top's at SS, and 23.7, 5.1, 10.6 and 28.3 ps at FF, where
+``u_slice0`` and ``u_slice3`` miss the 20 ps. The misses are listed in
+``signoff/pending``.
+On the slice, a copy with one leaf buffer of the tree removed fails with 42
+unclocked registers, a skew limit of 15 ps fails, and a missing parasitics
+folder fails both corners.
+
+Flat timing
+~~~~~~~~~~~
+
+``make top-flat-timing`` times the top's final netlist with the four slice
+instances' netlists and extracted wires (``read_spef -path``) in one session a
+mode, ``func`` and ``shift``, with ``scan_en`` free and its paths over 14
+periods, as the interface allows. Setup is judged at SS and hold at SS and FF.
+Unclocked registers and unconstrained endpoints fail it. The unread inputs and
+the asynchronous reset pins, whose bound needs an arrival that they do not
+have, are reported apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, SS (ps)
+     - hold, SS (ps)
+     - hold, FF (ps)
+     - unclocked, unconstrained
+   * - ``func``
+     - +18.3
+     - +23.5
+     - +9.7
+     - 0, 0
+   * - ``shift``
+     - +3,433.1
+     - +23.5
+     - +9.7
+     - 0, 0
+
+These are the figures of the layout of commit c2f6baa. Before ``scan_en``
+took its 14 periods, ``func`` read -1,733.8 ps at the slices' scan-enable
+pins, where the enable arrives after about 2.7 ns.
+
 Flow check
 ----------
 
 ``flow/check_flow.py --level slice`` reads the logs and reports that each
-stage leaves in ``build/cgd_slice`` (``make slice-flow-check``). A missing log
+stage leaves in ``build/cgd_slice`` (``make slice-flow-check``), and
+``--level top`` those of the top, whose flow has an ECO stage (``10_eco``)
+between the detailed route and the final stage (``make top-flow-check``). A missing log
 or report, a stage that did not write its DEF, an error line and a wanted line
 that does not parse all fail, and no pending row covers them. The other
 failures are items:
@@ -545,13 +674,21 @@ failures are items:
      - an open or unrouted net in the wiring check
      - ``11_final.log``
    * - ``drc``
-     - violations after the last iteration of the detailed router, or in its
-       report
-     - ``10_detail_route.log``, ``10_detail_route_drc.rpt``
+     - violations after the last iteration of the last stage that routes in
+       detail, or in its report
+     - ``10_detail_route.log`` and its ``_drc.rpt``, or the top's
+       ``10_eco.log`` and ``10_eco_drc.rpt``
    * - ``setup``, ``hold``
      - negative slack in the last stage's figures; hold only from the clock
        tree on, since it is repaired there
      - the stage's ``.rpt``
+
+At the top, the final stage writes ``11_final_setup.rpt`` itself, from
+check_setup with the unread inputs, the two reset pins and the synchronizers'
+first stages behind them set apart (the same rule as flat timing), and names
+the file on a ``REPORT`` line of its log. On the layout of commit c2f6baa the
+top's check prints FLOW PASS with 0 failed; before the rule it failed on the
+two reset pins.
 
 An item that is not met yet can be listed in ``signoff/pending`` as
 ``flow:cgd_slice:ITEM reason``, or ``flow:cgd_slice:ITEM:STAGE reason`` for one

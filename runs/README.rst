@@ -163,6 +163,69 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 3,128 router (iteration 6, stopped)
      -
      - 131,919
+   * - `top_ybuf_behind <top_ybuf_behind.rst>`_, run W1
+     - global route (y buffer behind the north memories, station room 36 um)
+     - -76.0
+     - -14,254.1
+     - 10.9
+     - 3,121
+     -
+     -
+     - 131,513
+   * - `top_ybuf_behind <top_ybuf_behind.rst>`_, run W2
+     - detailed route (station room 28 um)
+     - -43.1 (global route)
+     - -1,204.8
+     - 14.6
+     - 54
+     - 0 router
+     -
+     - 117,109
+   * - `top_ybuf_behind <top_ybuf_behind.rst>`_, run W6, global route
+     - global route (station room 24 um)
+     - 13.2
+     - 0
+     - 15.1
+     - 42
+     -
+     -
+     - 119,913
+   * - `top_routed <top_routed.rst>`_, detailed route
+     - extracted after detailed route
+     - -32.4
+     - -1,168.6
+     - -18.8
+     - 42
+     - 0 router
+     -
+     - 119,913
+   * - `top_routed <top_routed.rst>`_, ECO
+     - extracted after the two ECO rounds
+     - 2.7
+     - 0
+     - 3.1
+     -
+     - 0 router
+     -
+     - 125,749
+   * - `top_tree_and_grid <top_tree_and_grid.rst>`_, run X, global route
+     - global route, propagated clocks
+     - -12.7
+     - -12.7
+     - 9.1
+     - 122
+     -
+     -
+     - 122,353
+   * - `top_tree_and_grid <top_tree_and_grid.rst>`_, run X, ECO
+     - extracted after the two ECO rounds
+     - 15.2
+     - 0
+     - 9.8
+     -
+     - 0 router
+     - 95,321 (with the slices and memories)
+     - 123,666
 
 The placed slice of the last run:
 

@@ -6,10 +6,14 @@ foreach lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p
 }
 read_def $::env(DEF)
 
-# The supply straps would hide the cells, so the picture leaves them out.
+# The supply straps, and the M9 straps that are the supply pins, would hide the
+# cells, so the picture leaves them out.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+    }
   }
 }
 # LAYERS, where given, names the only layers shown besides the cells.
