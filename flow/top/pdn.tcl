@@ -108,4 +108,54 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 puts [format "GRID M6 cut back to %.3f .. %.3f um: %d straps, %d vias removed" \
   [expr {$keep_x0 / double($dbu)}] [expr {$keep_x1 / double($dbu)}] $trimmed $dropped]
 
+# M7 OF THE SLICES OFF THE BAND
+# The slices' M6 pins stop at the band, so their M7 there feeds nothing, and over
+# the band's wires it added so much coupling that 46 pins on the outer slices'
+# band wires went over the slew limit. Each such strap keeps its two ends, on
+# the pins, and the vias that stood on the removed middle go with it.
+set slice_boxes [lmap name $slice_instances { [$block findInst $name] getBBox }]
+set slice_box [lindex $slice_boxes 0]
+set band_y0 [expr {round([$slice_box yMin] + $band_low_share * [$slice_box getDY])}]
+set band_y1 [expr {round([$slice_box yMin] + $band_high_share * [$slice_box getDY])}]
+proc over_slices {box} {
+  foreach slice $::slice_boxes {
+    if {[$box xMin] >= [$slice xMin] && [$box xMax] <= [$slice xMax]} { return 1 }
+  }
+  return 0
+}
+set m7 [$tech findLayer M7]
+set cut 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7 || ![over_slices $box]} continue
+      if {[$box yMax] <= $band_y0 || [$box yMin] >= $band_y1} continue
+      if {[$box yMin] < $band_y0} {
+        odb::dbSBox_create $swire $m7 [$box xMin] [$box yMin] [$box xMax] $band_y0 [$box getWireShapeType]
+      }
+      if {[$box yMax] > $band_y1} {
+        odb::dbSBox_create $swire $m7 [$box xMin] $band_y1 [$box xMax] [$box yMax] [$box getWireShapeType]
+      }
+      odb::dbSBox_destroy $box
+      incr cut
+    }
+  }
+}
+set dropped 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || ![over_slices $box]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {[$via getBottomLayer] ne $m7 && [$via getTopLayer] ne $m7} continue
+      if {[$box yMax] <= $band_y0 || [$box yMin] >= $band_y1} continue
+      odb::dbSBox_destroy $box
+      incr dropped
+    }
+  }
+}
+puts [format "GRID M7 of the slices cut at the band, %.3f to %.3f um: %d straps, %d vias removed" \
+  [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}] $cut $dropped]
+
 save_stage 3_pdn
