@@ -1148,6 +1148,12 @@ a failing test, named in their commit. The late change to the norm
 accumulator is an ECO on the frozen slice (see the ECO record under runs/),
 and leaves the frozen RTL as it is.
 
+One change has been made since: commit aba5e8e arms the slice's assertions on
+the top's rules only after the slice has been held in reset for 16 cycles.
+The sign-off command's gate-level simulation of the top failed every run at
+power-up on them; the change adds registers that only the assertions read, and
+the synthesized slice is unchanged bit for bit.
+
 .. list-table:: Frozen outlines
    :header-rows: 1
 
@@ -1792,7 +1798,7 @@ Power grid
      - strip and channels, on the strip's M6
    * - M7 of the slices
      - 0.544 um pairs at 1.92 um
-     - over each slice, on its M6 pins
+     - over each slice outside the band, on its M6 pins
    * - M8, M9
      - 2.0 um pairs at 7.2 um, the widest straps the layers allow
      - whole die
@@ -1824,7 +1830,10 @@ slice at the 90.1 mW that its own sign-off measured. The slice's M6 pins stop
 at the band, so a slice's whole current enters through the straps above and
 below it. With the core's M7 alone over the slices and bumps at a 40 um pitch,
 sign-off read 6.1% (runs/top_routed.rst). With the slices' own M7 and the
-bumps at 25 um, the same analysis on the grid alone gave 1.7%.
+bumps at 25 um, the same analysis on the grid alone gave 1.7%, and sign-off
+1.59% on VDD and 1.75% on VSS. The slices' M7 stops at the band, where they
+have no pins: over the band's M6 wires its coupling put 46 pins over the slew
+limit (runs/top_tree_and_grid.rst).
 
 The lower grid carries most of the drop. Fed along every M9 strap instead of
 at the bumps, the first grid (M5 of 0.12 um at 5.4 um) dropped 3.7% at SS, and

@@ -578,16 +578,16 @@ report.
      - 12.2
      - pass
    * - top, ``clk``, SS
-     - 379.8 to 414.5
-     - 34.7
+     - 431.4 to 464.7
+     - 33.3
      - fail
    * - top, ``clk``, FF
-     - 217.6 to 259.6
-     - 42.0
-     - fail
+     - 248.6 to 276.6
+     - 28.0
+     - pass
    * - top, ``pclk``, SS and FF
-     - 139.1 to 147.0, 77.9 to 83.0
-     - 7.9, 5.1
+     - 140.6 to 143.7, 79.8 to 82.7
+     - 3.1, 2.9
      - pass
 
 Neither level's constraints set a transition limit on clock paths, so there
@@ -595,12 +595,10 @@ is no clock-slew check of the project's own; the kit's Liberty limits hold for
 clock pins as for others, and the sign-off command's electrical check judges
 them.
 
-These are the figures of the layout of commit c2f6baa. On the first routed
+These are the figures of the layout of commit ef46efc. On the first routed
 top the memories spanned most of a skew of 146.9 ps (runs/top_tree_and_grid.rst).
-Across the hierarchy the slices' registers now lie 13.5, -7.4, -0.6 and
-19.0 ps from the top's at SS, and 23.7, 5.1, 10.6 and 28.3 ps at FF, where
-``u_slice0`` and ``u_slice3`` miss the 20 ps. The misses are listed in
-``signoff/pending``.
+Across the hierarchy every slice's registers lie within 20 ps of the top's at
+both corners. The skew at SS is listed in ``signoff/pending``.
 On the slice, a copy with one leaf buffer of the tree removed fails with 42
 unclocked registers, a skew limit of 15 ps fails, and a missing parasitics
 folder fails both corners.
@@ -625,17 +623,17 @@ have, are reported apart.
      - hold, FF (ps)
      - unclocked, unconstrained
    * - ``func``
-     - +18.3
-     - +23.5
-     - +9.7
+     - +17.9
+     - +24.9
+     - +10.1
      - 0, 0
    * - ``shift``
-     - +3,433.1
-     - +23.5
-     - +9.7
+     - +3,414.0
+     - +24.9
+     - +10.1
      - 0, 0
 
-These are the figures of the layout of commit c2f6baa. Before ``scan_en``
+These are the figures of the layout of commit ef46efc. Before ``scan_en``
 took its 14 periods, ``func`` read -1,733.8 ps at the slices' scan-enable
 pins, where the enable arrives after about 2.7 ns.
 

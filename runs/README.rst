@@ -91,6 +91,15 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router, 0 deck
      - 10,866
      - 62,509
+   * - `slice_signoff_3 <slice_signoff_3.rst>`_, sign-off
+     - sign-off again, same layout, current RTL and view GDS
+     - 26.1
+     - 0
+     - 9.1
+     - 117
+     - 0 router, 0 deck
+     - 10,866
+     - 62,509
    * - `top_first_placement <top_first_placement.rst>`_, run A
      - placement (stand-in slice views)
      - -58.0
@@ -226,6 +235,24 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router
      - 95,321 (with the slices and memories)
      - 123,666
+   * - `top_tree_and_grid <top_tree_and_grid.rst>`_, run Y, global route
+     - global route (slices' M7 cut at the band)
+     - 5.3
+     - 0
+     - 10.1
+     - 3,492
+     -
+     -
+     - 126,704
+   * - `top_tree_and_grid <top_tree_and_grid.rst>`_, run Y, ECO
+     - extracted after the two ECO rounds
+     - 14.3
+     - 0
+     - 9.3
+     -
+     - 0 router
+     -
+     - 128,043
 
 The placed slice of the last run:
 

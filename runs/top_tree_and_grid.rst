@@ -145,3 +145,95 @@ The project's checks on this layout:
 The clock check still fails at the top. The rest of the skew comes from
 routing detours on a few trunk and leaf nets and from the long branches across
 the channels, which arrive late at FF, where wire delay weighs more.
+
+Sign-off of run X
+-----------------
+
+A sign-off run on run X's layout (stopped before drc, once the checks below
+had run) passed gatesim (24 of 24, the routed netlist included), power
+(420.8 mW at TT with the slices at 90.1 mW) and ir:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2628 s
+   Percentage drop  : 1.59 %     (VDD, 11.1 mV)
+   Percentage drop  : 1.75 %     (VSS, 12.3 mV)
+
+It failed electrical: 46 pins over the slew limit at SS, worst
+``load_slew16732/A`` at 489 ps against 320, most of them on the band's wires
+to and from ``u_slice0`` (``u_ul.g_station[0].data[*]``,
+``u_slice0/dl_data[*]``). The first routed top had 2 such pins at 322 ps. The
+slices' dense M7 lay right over those M6 wires, and their coupling slowed
+them. A repair of slew in the ECO stage was tried and dropped: the repair aims
+well under the limit and added 11,718 cells in its first round.
+
+Run Y: the slices' M7 cut at the band
+-------------------------------------
+
+The slices have no M6 pins in the band, so their M7 there fed nothing. It now
+stops at the band's edges (440 straps cut, 3,520 vias removed), and the drop
+of the grid alone moves from 1.69% to 1.71%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold, SS
+     - hold, FF
+     - cells
+   * - placement
+     - 41.7
+     - 0
+     - 10.9
+     - -8.6
+     - 105,380
+   * - clock tree
+     - 10.7
+     - 0
+     - 18.2
+     - 10.0
+     - 121,341
+   * - global route
+     - 5.3
+     - 0
+     - 26.0
+     - 10.1
+     - 126,704
+   * - detailed route, extracted
+     - 14.6
+     - 0
+     - 26.0
+     - 9.2
+     - 126,704
+   * - ECO, two rounds
+     - 14.3
+     - 0
+     - 25.9
+     - 9.3
+     - 128,043
+
+The router started from 13,272 markers and ended with none after 13
+iterations (1 min 18 s). Global route went 3,492 tracks over the adjusted
+capacity on 3,145 edges, all with free tracks, and the M6 band carried 673 and
+670 nets over the inner slices. Three pins remain over the slew limit in the
+final stage, worst ``u_ul.g_station[0].u_gate.u_icg/SE`` at 330 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree, SS
+     - skew 33.3 ps (limit 30); slices' offsets within 20 ps
+   * - clock tree, FF
+     - skew 28.0 ps; slices' offsets within 20 ps
+   * - flat timing, ``func``
+     - setup +17.9, hold +24.9 (SS) and +10.1 (FF)
+   * - flat timing, ``shift``
+     - setup +3,414.0, hold as in ``func``
+   * - flow check, floorplan check, equivalence, scan shift
+     - pass
+   * - cells as placed
+     - 373,230 (+18.5% on 315,000), SLVT 24.7% (top 28.1%)
