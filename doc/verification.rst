@@ -729,7 +729,8 @@ Continuous integration
 
 ``.ci/run`` checks for the commands that CI needs and runs ``make ci``. Each
 step stops the run on a failure and prints its time. From an empty build on a
-clean clone of commit 5539482 the run took 17 minutes:
+clean clone of commit ef46efc, with a sign-off run beside it on the same
+machine, the run took 26 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -737,40 +738,44 @@ clean clone of commit 5539482 the run took 17 minutes:
    * - step
      - time
    * - unit tests (``python3 -m pytest -q tests``)
-     - 2 s
+     - 3 s
    * - slice function (lock, design, bench, coverage, mutants)
-     - 73 s
+     - 97 s
    * - top function (the same)
-     - 356 s
+     - 444 s
    * - slice flow, synthesis to the final stage
-     - 110 s
+     - 128 s
    * - slice flow check and floorplan check
      - 8 s
    * - slice early sign-off on ``7_place.def``
-     - 90 s
+     - 107 s
    * - slice equivalence
-     - 21 s
+     - 26 s
    * - slice scan shift
      - 5 s
    * - slice gate-level bench (``make slice-gatesim``)
-     - 8 s
+     - 10 s
    * - slice views
-     - 15 s
-   * - top flow, synthesis to the global route
-     - 216 s
+     - 24 s
+   * - top flow, synthesis to the final stage and the merged GDS
+     - 458 s
    * - top floorplan check
-     - 4 s
-   * - top early sign-off on ``7_place.def``
-     - 114 s
-   * - top flow check, to the global route
-     - 3 s
-   * - top equivalence (added after that run)
-     - 31 s
-   * - cells and SLVT share
      - 5 s
+   * - top early sign-off on ``7_place.def``
+     - 144 s
+   * - top flow check
+     - 5 s
+   * - top equivalence
+     - 43 s
+   * - top scan shift
+     - 15 s
+   * - slice clock tree
+     - 10 s
+   * - cells and SLVT share
+     - 9 s
 
 In that clone there is no locked copy beside the project, so its lock check
 said N/A; in CI the lock is compared.
 
-The top's flow check leaves the router's and the final stage's items
-unjudged, since the top's flow ends at the global route.
+The top's clock-tree check and flat timing are not in CI: they run in
+``make signoff``, and the top's clock-tree check fails (see "Clock trees").

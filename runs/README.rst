@@ -253,6 +253,15 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router
      -
      - 128,043
+   * - `top_signoff <top_signoff.rst>`_, sign-off of run Y
+     - sign-off, both modes
+     - 22.0
+     - 0
+     - 9.2
+     - 3,492
+     - 0 router; 132 deck markers at a slice's register-file pins
+     - 16,712 (cells)
+     - 123,194
 
 The placed slice of the last run:
 
@@ -262,3 +271,10 @@ The routed slice of ``slice_signoff_2``, with the routing layers M2 to M6 and
 the band's obstruction:
 
 .. image:: cgd_slice_routed.png
+
+The top of run Y, placed and routed (M2 to M7), with the four slices in one
+row:
+
+.. image:: cgd_top_placed.png
+
+.. image:: cgd_top_routed.png

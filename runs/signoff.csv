@@ -23,3 +23,21 @@ cgd_slice_eco,setup_slack_ns,0.012396
 cgd_slice_eco,synth_cells,57217
 cgd_slice_eco,timed_endpoints,33200
 cgd_slice_eco,wire_length_um,365305
+cgd_top,bench_cg_iteration_cycles,68
+cgd_top,bench_lanes,8
+cgd_top,bench_subcarrier_cycles,64
+cgd_top,cell_area_um2,16711.5
+cgd_top,cg_iteration_overhead_cycles,36
+cgd_top,core_area_um2,41009.9
+cgd_top,die_area_um2,118958
+cgd_top,excepted_endpoints,296
+cgd_top,exceptions,10
+cgd_top,hold_slack_ns,0.009192
+cgd_top,max_delays_ns,10.709
+cgd_top,period_ns,0.709
+cgd_top,power_mw,421.296
+cgd_top,setup_slack_ns,0.022014
+cgd_top,subcarrier_cycles_times_lanes,512
+cgd_top,synth_cells,89924
+cgd_top,timed_endpoints,63012
+cgd_top,wire_length_um,1.55681e+06
