@@ -50,7 +50,9 @@ The failing items:
   file has no layout in the kit. The slice's own sign-off draws its pins from
   the LEF, but the top's run does not draw the pins of a black box inside a
   hardened block, so the patches stand alone there. They are listed as a
-  fault of the command.
+  fault of the command. The slice's own drc, run again with ``--seed 2``,
+  covered the pin edges of three of its six register files and passed
+  (``SIGNOFF PARTIAL``, drc 3 of 3 items).
 * ``levels`` is open because the slice's own run is OPEN.
 
 Runs that came before
