@@ -187,7 +187,7 @@ balances against the top's registers:
 A slice's registers are therefore clocked at about 250 + 215 = 465 ps, within
 20 ps of the top's mean (the range starts with the APB clock's registers).
 The memories land 91 ps early to 22 ps late, which the hold repair covers. The clock gates are copied by cluster
-(``-clone_clock_gates``): a gate that headed its own subtree was clocked
+(the tree builder's own option, behind a layout hook): a gate that headed its own subtree was clocked
 260 ps before its registers and its enable missed by 160 ps.
 
 Detailed routing is blocked
