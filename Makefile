@@ -62,19 +62,35 @@ slice-final: $(SLICE)/11_final.odb
 SLICE_VIEWS_SDC := constraints/cgd_slice_views.sdc
 SLICE_CORNERS := SS TT FF
 
-$(SLICE)/cgd_slice.lef: $(SLICE)/11_final.odb flow/slice/abstract.tcl flow/slice/settings.tcl
-	$(call place_and_route,slice,$(SLICE),abstract,slice/abstract,$(SLICE_VIEWS_SDC),IN_DB=$(SLICE)/11_final.odb)
+# $(call slice_views,DIR)
+define slice_views
+$(1)/abstract.sig: $(1)/11_final.odb FORCE
+	@$(SIGN) $$@ $(1)/11_final.odb flow/platform.tcl flow/slice/abstract.tcl flow/slice/settings.tcl "text:$(TOOL_VERSIONS)"
 
-$(SLICE)/cgd_slice_%.lib: $(SLICE)/11_final.odb flow/slice/timing_model.tcl $(SLICE_VIEWS_SDC) flow/platform.tcl
-	$(call place_and_route,slice,$(SLICE),timing_model_$*,slice/timing_model,$(SLICE_VIEWS_SDC),IN_DB=$(SLICE)/11_final.odb VIEW_CORNER=$*)
+$(1)/cgd_slice.lef: $(1)/abstract.sig
+	$$(call place_and_route,slice,$(1),abstract,slice/abstract,$(SLICE_VIEWS_SDC),IN_DB=$(1)/11_final.odb)
 
-$(SLICE)/final.gds: $(SLICE)/11_final.odb flow/slice/view_gds.py
-	klayout -zz -r flow/slice/view_gds.py -rd layout=$(SLICE)/11_final.gds -rd out=$@ > $(SLICE)/view_gds.log 2>&1 \
-	  || { tail -5 $(SLICE)/view_gds.log; exit 1; }
-	@grep -h "^VIEW" $(SLICE)/view_gds.log
+$(1)/timing_model_%.sig: $(1)/11_final.odb FORCE
+	@$(SIGN) $$@ $(1)/11_final.odb flow/platform.tcl flow/slice/settings.tcl flow/slice/timing_model.tcl $(SLICE_VIEWS_SDC) "text:$(TOOL_VERSIONS)"
 
-$(SLICE)/views.ready: $(SLICE)/cgd_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/cgd_slice_$(corner).lib) $(SLICE)/final.gds
-	touch $@
+$(1)/cgd_slice_%.lib: $(1)/timing_model_%.sig
+	$$(call place_and_route,slice,$(1),timing_model_$$*,slice/timing_model,$(SLICE_VIEWS_SDC),IN_DB=$(1)/11_final.odb VIEW_CORNER=$$*)
+
+$(1)/view_gds.sig: $(1)/11_final.odb FORCE
+	@$(SIGN) $$@ $(1)/11_final.gds flow/slice/view_gds.py
+
+$(1)/final.gds: $(1)/view_gds.sig
+	klayout -zz -r flow/slice/view_gds.py -rd layout=$(1)/11_final.gds -rd out=$$@ > $(1)/view_gds.log 2>&1 \
+	  || { tail -5 $(1)/view_gds.log; exit 1; }
+	@grep -h "^VIEW" $(1)/view_gds.log
+
+.PRECIOUS: $(1)/timing_model_%.sig
+
+$(1)/views.ready: $(1)/cgd_slice.lef $(foreach corner,$(SLICE_CORNERS),$(1)/cgd_slice_$(corner).lib) $(1)/final.gds
+	touch $$@
+endef
+
+$(eval $(call slice_views,$(SLICE)))
 
 .PHONY: slice-views
 slice-views: $(SLICE)/views.ready
@@ -182,7 +198,10 @@ ECO_PATCHES := eco/norm_acc.patch eco/bench_eco.patch
 
 # The bench script is copied with the project's own simulator hook and vectors, which
 # it would otherwise look for beside the copy.
-$(ECO)/rtl.ready: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) tb/run.sh
+$(ECO)/rtl.sig: FORCE
+	@$(SIGN) $@ $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) tb/run.sh
+
+$(ECO)/rtl.ready: $(ECO)/rtl.sig
 	rm -rf $(ECO)/rtl $(ECO)/tb
 	mkdir -p $(ECO)
 	cp -r rtl tb $(ECO)/
@@ -204,8 +223,10 @@ eco-bench: $(ECO)/rtl.ready
 # changed registers' cones, and stands as the design's netlist in the ECO sign-off.
 ECO_RTL := $(call design_files,designs/cgd_slice_eco.json)
 
-$(ECO)/synth/synth.v: $(ECO)/rtl.ready tools/synth.tcl flow/platform.tcl $(SLICE_SDC)
-	mkdir -p $(ECO)/synth
+$(ECO)/synth/synth.sig: $(ECO)/rtl.ready FORCE
+	@$(SIGN) $@ $(ECO_RTL) tools/synth.tcl flow/platform.tcl $(SLICE_SDC) "text:$(TOOL_VERSIONS)"
+
+$(ECO)/synth/synth.v: $(ECO)/synth/synth.sig
 	$(call synthesize,cgd_slice,$(ECO)/synth,$(ECO_RTL),$(SLICE_SDC))
 	@grep "FLOW-040" $(ECO)/synth/synth.log
 
@@ -236,25 +257,33 @@ $(ECO_FROZEN)/11_final.odb:
 	cp $(SLICE)/11_final.def $(SLICE)/11_final.v $(SLICE)/11_final.rpt $(SLICE)/6_scan_stitch.log $(SLICE)/synth.v $(ECO_FROZEN)/
 	cp $(SLICE)/11_final.odb $@
 
-$(ECO)/cones.tcl: $(ECO)/synth/synth.v $(ECO_FROZEN)/11_final.odb eco/cone_patch.py
+$(ECO)/cones.sig: $(ECO)/synth/synth.v $(ECO_FROZEN)/11_final.odb FORCE
+	@$(SIGN) $@ $(ECO)/synth/synth.v $(ECO_FROZEN)/synth.v $(ECO_FROZEN)/11_final.v eco/cone_patch.py
+
+$(ECO)/cones.tcl: $(ECO)/cones.sig
 	$(PYTHON) eco/cone_patch.py --old $(ECO_FROZEN)/synth.v --new $(ECO)/synth/synth.v --layout $(ECO_FROZEN)/11_final.v \
 	  --module u_herm.u_norm_acc. --out $@ --report $(ECO)/cones.rpt
 
-$(ECO)/eco_route.odb: $(ECO)/cones.tcl eco/edit.tcl $(SLICE_FLOW)
+$(ECO)/eco_route.sig: $(ECO)/cones.tcl FORCE
+	@$(SIGN) $@ $(ECO)/cones.tcl $(ECO_FROZEN)/11_final.odb eco/edit.tcl $(SLICE_FLOW) "text:$(TOOL_VERSIONS)"
+
+$(ECO)/eco_route.odb: $(ECO)/eco_route.sig
 	$(call place_and_route,slice,$(ECO),eco_edit,../eco/edit,$(SLICE_SDC),IN_DB=$(ECO_FROZEN)/11_final.odb CONES=$(ECO)/cones.tcl)
 	@grep -h "^ECO\|^FIGURES" $(ECO)/eco_edit.log
 
-$(ECO)/11_final.odb: $(ECO)/eco_route.odb flow/final.tcl
+$(ECO)/11_final.sig: $(ECO)/eco_route.odb FORCE
+	@$(SIGN) $@ $(ECO)/eco_route.odb flow/final.tcl $(SLICE_FLOW) "text:$(TOOL_VERSIONS)"
+
+$(ECO)/11_final.odb: $(ECO)/11_final.sig
 	$(call place_and_route,slice,$(ECO),11_final,final,$(SLICE_SDC),IN_DB=$(ECO)/eco_route.odb)
 	@grep -h "^FIGURES" $(ECO)/11_final.log
 
-$(ECO)/final.gds: $(ECO)/11_final.odb flow/slice/view_gds.py
-	klayout -zz -r flow/slice/view_gds.py -rd layout=$(ECO)/11_final.gds -rd out=$@ > $(ECO)/view_gds.log 2>&1 \
-	  || { tail -5 $(ECO)/view_gds.log; exit 1; }
-	@grep -h "^VIEW" $(ECO)/view_gds.log
+# The ECO slice's abstract, timing models and GDS, as for the frozen slice.
+$(eval $(call slice_views,$(ECO)))
 
-.PHONY: eco-layout
+.PHONY: eco-layout eco-views
 eco-layout: $(ECO)/final.gds
+eco-views: $(ECO)/views.ready
 
 # ECO CHECKS
 # The outline, pins and macros against the frozen layout, and the check itself once
@@ -317,7 +346,7 @@ slice-signoff: $(SLICE)/views.ready
 top-signoff: $(TOP)/final.gds
 	signoff run signoff/cgd_top.toml --out build/signoff_top -j $(LEVEL_SIGNOFF_JOBS)
 
-SIGNOFF_STEPS := slice-final slice-views top-final eco-layout \
+SIGNOFF_STEPS := slice-final slice-views top-final eco-layout eco-views \
   slice-signoff top-signoff eco-signoff \
   slice-flow-check slice-check slice-equiv slice-scan-sim slice-gatesim slice-clock-check \
   top-flow-check top-floorplan-check top-equiv top-scan-sim top-clock-check top-flat-timing cells-check \

@@ -17,5 +17,8 @@ for cell in gds.each_cell():
     if cell.name.startswith("VIA_"):
         cell.name = f"{block}_{cell.name}"
         renamed += 1
-gds.write(out)
+# No time stamps, so that the same layout gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+gds.write(out, save)
 print(f"VIEW {out}: {renamed} via cells renamed for {block}")

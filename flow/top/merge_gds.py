@@ -42,5 +42,8 @@ for block in blocks.split():
     layout.read(block, options)
     print(f"MERGED {block}: {', '.join(names)}")
 
-layout.write(out)
+# No time stamps, so that the same layout gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"WROTE {out}: {sum(1 for _ in layout.each_cell())} cells")
