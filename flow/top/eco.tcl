@@ -8,6 +8,35 @@ source flow/top/band.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 stage_report 10_eco_before
 
+# SLEW AT FAR LOADS
+# Repair can leave one far load on a buffer that serves a cluster, or a small buffer
+# before a long wire (a clock gate's scan enable stood 108 um from its buffer, at
+# 0.33 ns against the library's 0.32 ns). Each load over the limit gets a buffer of
+# its own, halfway along its wire.
+set slew_buffer BUFx4_ASAP7_75t_L
+proc buffer_slow_loads {round} {
+  global slew_buffer dbu
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set load [get_pins [lindex $line 0]]
+    set net [get_nets -of_objects $load]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $slew_buffer -load_pins [list $load] -location [list $x $y] \
+      -buffer_name eco_slew_${round}_$count -net_name eco_slew_${round}_$count
+    puts [format "ECO round %s: slew %s, buffer at (%.1f, %.1f)" $round [lrange $line 0 2] $x $y]
+    incr count
+  }
+  return $count
+}
+
 # REPAIR ROUNDS
 # Each round repairs on the routed layout's extraction, legalizes only the new and
 # resized cells around the cells in place, and routes again only their nets. A
@@ -24,6 +53,7 @@ proc eco_round {round} {
   set_repair_effort high
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
+  set slew_loads [buffer_slow_loads $round]
 
   set held {}
   foreach inst [$block getInsts] {
@@ -57,7 +87,7 @@ proc eco_round {round} {
     }
   }
   set added [expr {[llength [$block getInsts]] - [dict size $placed]}]
-  puts "ECO round $round: $added cells added, [llength $held] held, $unrouted of [dict size $changed] changed nets unrouted"
+  puts "ECO round $round: $added cells added, $slew_loads slew loads buffered, [llength $held] held, $unrouted of [dict size $changed] changed nets unrouted"
   global_route -end_incremental -congestion_report_file $out_dir/10_eco_congestion_$round.rpt
 
   lassign [split $signal_layers -] bottom_layer top_layer
