@@ -334,6 +334,43 @@ eco-gatesim: $(ECO)/11_final.odb
 
 .PHONY: eco-gatesim
 
+# TOP AROUND THE ECO SLICE
+# The routed top before its final stage takes the shapes that the ECO slice's
+# abstract adds, with the nets near them routed again, is repaired on the ECO
+# slice's views, then finished and merged with the ECO slice's GDS. Cells in place
+# stay there.
+TOP_ECO := build/cgd_top_eco
+
+$(TOP_ECO)/slice_changes.sig: $(TOP)/10_eco.odb $(ECO)/views.ready FORCE
+	@$(SIGN) $@ $(TOP)/10_eco.def $(SLICE_DIR)/cgd_slice.lef $(ECO)/cgd_slice.lef flow/top/slice_changes.py
+
+$(TOP_ECO)/slice_changes.tcl: $(TOP_ECO)/slice_changes.sig
+	$(PYTHON) flow/top/slice_changes.py --def $(TOP)/10_eco.def --old-lef $(SLICE_DIR)/cgd_slice.lef \
+	  --new-lef $(ECO)/cgd_slice.lef --block cgd_slice --out $@
+
+$(eval $(call top_stage,10_relink,top/relink,$(TOP)/10_eco.odb $(TOP_ECO)/slice_changes.tcl,IN_DB=$(TOP)/10_eco.odb CHANGES=$(TOP_ECO)/slice_changes.tcl,$(TOP_ECO),$(ECO)))
+$(eval $(call top_stage,10_eco,top/eco,$(TOP_ECO)/10_relink.odb,IN_DB=$(TOP_ECO)/10_relink.odb,$(TOP_ECO),$(ECO)))
+$(eval $(call top_stage,11_final,top/final,$(TOP_ECO)/10_eco.odb flow/top/constraint_gaps.tcl,IN_DB=$(TOP_ECO)/10_eco.odb,$(TOP_ECO),$(ECO)))
+$(eval $(call top_gds,$(TOP_ECO),$(ECO)))
+
+.PHONY: top-eco-final top-eco-equiv top-eco-signoff
+top-eco-final: $(TOP_ECO)/11_final.odb $(TOP_ECO)/final.gds
+
+# The top's netlist is the frozen top's RTL, so the proof is the top's own.
+top-eco-equiv: $(TOP_ECO)/11_final.odb
+	$(call prove_equal,cgd_top,$(TOP_ECO)/equiv,$(TOP_ECO)/11_final.v,$(TOP)/synth_stages,$(TOP_RTL),$(call level_libs,top),$(call design_clocks,designs/cgd_top.json),scan_en=0,scan_out)
+
+top-eco-signoff: $(TOP_ECO)/final.gds
+	signoff run signoff/cgd_top_eco.toml --out build/signoff_top_eco -j $(LEVEL_SIGNOFF_JOBS)
+
+# Flat timing of the top and the four ECO slices on their routed layouts.
+TOP_ECO_FLAT := $(TOP_ECO)/flat
+$(eval $(call flat_inputs,$(TOP_ECO_FLAT),$(TOP_ECO),$(ECO)))
+
+.PHONY: top-eco-flat-timing
+top-eco-flat-timing: $(TOP_ECO_FLAT)/cgd_top/parasitics/SS.spef $(TOP_ECO_FLAT)/cgd_slice/parasitics/SS.spef
+	$(call flat_timing,$(TOP_ECO_FLAT)/cgd_top,$(TOP_ECO_FLAT)/cgd_slice,$(TOP_ECO))
+
 # SIGN-OFF
 # Every level from its RTL to GDS, the ECO included, then the sign-off command on
 # each and the project's own checks. Each step runs even when an earlier one fails;
@@ -346,11 +383,11 @@ slice-signoff: $(SLICE)/views.ready
 top-signoff: $(TOP)/final.gds
 	signoff run signoff/cgd_top.toml --out build/signoff_top -j $(LEVEL_SIGNOFF_JOBS)
 
-SIGNOFF_STEPS := slice-final slice-views top-final eco-layout eco-views \
-  slice-signoff top-signoff eco-signoff \
+SIGNOFF_STEPS := slice-final slice-views top-final eco-layout eco-views top-eco-final \
+  slice-signoff top-signoff eco-signoff top-eco-signoff \
   slice-flow-check slice-check slice-equiv slice-scan-sim slice-gatesim slice-clock-check \
   top-flow-check top-floorplan-check top-equiv top-scan-sim top-clock-check top-flat-timing cells-check \
-  eco-check eco-equiv eco-scan-sim eco-gatesim
+  eco-check eco-equiv eco-scan-sim eco-gatesim top-eco-equiv top-eco-flat-timing
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

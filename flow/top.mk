@@ -19,14 +19,15 @@ $(TOP)/synth.v: $(TOP)/synth.sig
 	LEVEL=top SLICE_DIR=$(SLICE_DIR) $(call synthesize,cgd_top,$(TOP),$(TOP_RTL),$(TOP_SDC))
 	@grep "FLOW-040" $(TOP)/synth.log
 
-# $(call top_stage,STAGE,SCRIPT,INPUT,ENVIRONMENT)
+# $(call top_stage,STAGE,SCRIPT,INPUT,ENVIRONMENT[,DIR,SLICE_DIR])
+slice_views_in = $(1)/cgd_slice.lef $(1)/cgd_slice_SS.lib $(1)/cgd_slice_TT.lib $(1)/cgd_slice_FF.lib
 define top_stage
-$(TOP)/$(1).sig: $(3) FORCE
-	@$(SIGN) $$@ $(3) $(TOP_FLOW) $(SLICE_VIEWS) flow/$(2).tcl "text:$(TOOL_VERSIONS)"
+$(or $(5),$(TOP))/$(1).sig: $(3) FORCE
+	@$(SIGN) $$@ $(3) $(TOP_FLOW) $(call slice_views_in,$(or $(6),$(SLICE_DIR))) flow/$(2).tcl "text:$(TOOL_VERSIONS)"
 
-$(TOP)/$(1).odb: $(TOP)/$(1).sig
-	$$(call place_and_route,top,$(TOP),$(1),$(2),$(TOP_FLOW_SDC),SLICE_DIR=$(SLICE_DIR) $(4))
-	@grep -h "^OUTLINE\|^SLICE\|^MACRO\|^BAND\|^PINS\|^GRID\|^SCAN\|^FIGURES\|^M6 BAND\|^OVERFLOW" $(TOP)/$(1).log || true
+$(or $(5),$(TOP))/$(1).odb: $(or $(5),$(TOP))/$(1).sig
+	$$(call place_and_route,top,$(or $(5),$(TOP)),$(1),$(2),$(TOP_FLOW_SDC),SLICE_DIR=$(or $(6),$(SLICE_DIR)) $(4))
+	@grep -h "^OUTLINE\|^SLICE\|^MACRO\|^BAND\|^PINS\|^GRID\|^SCAN\|^FIGURES\|^M6 BAND\|^OVERFLOW\|^ECO\|^RELINK" $(or $(5),$(TOP))/$(1).log || true
 endef
 
 $(eval $(call top_stage,1_floorplan,top/floorplan,$(TOP)/synth.v,NETLIST=$(TOP)/synth.v))
@@ -44,10 +45,15 @@ $(eval $(call top_stage,11_final,top/final,$(TOP)/10_eco.odb flow/top/constraint
 
 # GDS
 # The slices' own GDS merged into the top's, which leaves them empty.
-$(TOP)/final.gds: $(TOP)/11_final.odb $(SLICE_DIR)/final.gds flow/top/merge_gds.py
-	klayout -zz -r flow/top/merge_gds.py -rd top=$(TOP)/11_final.gds -rd blocks=$(SLICE_DIR)/final.gds -rd out=$@ \
-	  > $(TOP)/merge_gds.log 2>&1 || { tail -5 $(TOP)/merge_gds.log; exit 1; }
-	@grep -h "^MERGED\|^WROTE" $(TOP)/merge_gds.log
+# $(call top_gds,DIR,SLICE_DIR)
+define top_gds
+$(1)/final.gds: $(1)/11_final.odb $(2)/final.gds flow/top/merge_gds.py
+	klayout -zz -r flow/top/merge_gds.py -rd top=$(1)/11_final.gds -rd blocks=$(2)/final.gds -rd out=$$@ \
+	  > $(1)/merge_gds.log 2>&1 || { tail -5 $(1)/merge_gds.log; exit 1; }
+	@grep -h "^MERGED\|^WROTE" $(1)/merge_gds.log
+endef
+
+$(eval $(call top_gds,$(TOP),$(SLICE_DIR)))
 
 .PHONY: top-floorplan-check top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-route-check top-drop top-early top-picture top-routed-picture top-flat-timing
 top-synth: $(TOP)/synth.v
@@ -93,13 +99,18 @@ SLICE_SIGNOFF ?= $(FLAT)/cgd_slice
 .PHONY: top-flat-inputs
 top-flat-inputs: $(FLAT)/cgd_top/parasitics/SS.spef $(FLAT)/cgd_slice/parasitics/SS.spef
 
-$(FLAT)/cgd_top/parasitics/SS.spef: $(TOP)/11_final.odb flow/top/level_parasitics.tcl
-	mkdir -p $(FLAT)
-	$(call place_and_route,top,$(FLAT),cgd_top_parasitics,top/level_parasitics,$(TOP_SDC),OUT_DIR=$(FLAT)/cgd_top IN_DB=$(TOP)/11_final.odb)
+# $(call flat_inputs,FLAT_DIR,TOP_DIR,SLICE_DIR)
+define flat_inputs
+$(1)/cgd_top/parasitics/SS.spef: $(2)/11_final.odb flow/top/level_parasitics.tcl
+	mkdir -p $(1)
+	$$(call place_and_route,top,$(1),cgd_top_parasitics,top/level_parasitics,$(TOP_SDC),OUT_DIR=$(1)/cgd_top IN_DB=$(2)/11_final.odb)
 
-$(FLAT)/cgd_slice/parasitics/SS.spef: $(SLICE_DIR)/11_final.odb flow/top/level_parasitics.tcl
-	mkdir -p $(FLAT)
-	$(call place_and_route,slice,$(FLAT),cgd_slice_parasitics,top/level_parasitics,$(SLICE_SDC),OUT_DIR=$(FLAT)/cgd_slice IN_DB=$(SLICE_DIR)/11_final.odb)
+$(1)/cgd_slice/parasitics/SS.spef: $(3)/11_final.odb flow/top/level_parasitics.tcl
+	mkdir -p $(1)
+	$$(call place_and_route,slice,$(1),cgd_slice_parasitics,top/level_parasitics,$(SLICE_SDC),OUT_DIR=$(1)/cgd_slice IN_DB=$(3)/11_final.odb)
+endef
+
+$(eval $(call flat_inputs,$(FLAT),$(TOP),$(SLICE_DIR)))
 
 # CLOCK TREES
 # Insertion delay and skew of each level's tree on its routed layout with extracted
@@ -135,10 +146,13 @@ top-scan-sim: $(TOP)/11_final.odb $(SLICE_DIR)/11_final.odb
 	  $(TOP)/11_final.v $(TOP)/6_scan_stitch.log tests/scan/cgd_top_scan_tb.sv $(TOP)/scan_sim/cells.v \
 	  tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x128.sv
 
+# $(call flat_timing,TOP_INPUTS,SLICE_INPUTS,OUT_DIR)
+flat_timing = for mode in func shift; do \
+  FLAT_MODE=$$mode OUT_DIR=$(3)/flat_timing TOP_SIGNOFF=$(1) SLICE_SIGNOFF=$(2) \
+    $(PNR) -threads $(THREADS) -exit -no_splash -log $(3)/flat_timing_$$mode.log flow/flat_timing.tcl > /dev/null 2>&1 \
+    || { grep -h "^FLAT\|ERROR\|^Error" $(3)/flat_timing_$$mode.log | tail -5; exit 1; }; \
+  grep -h "^FLAT" $(3)/flat_timing_$$mode.log; \
+done
+
 top-flat-timing: top-flat-inputs
-	for mode in func shift; do \
-	  FLAT_MODE=$$mode OUT_DIR=$(TOP)/flat_timing TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) \
-	    $(PNR) -threads $(THREADS) -exit -no_splash -log $(TOP)/flat_timing_$$mode.log flow/flat_timing.tcl > /dev/null 2>&1 \
-	    || { grep -h "^FLAT\|ERROR\|^Error" $(TOP)/flat_timing_$$mode.log | tail -5; exit 1; }; \
-	  grep -h "^FLAT" $(TOP)/flat_timing_$$mode.log; \
-	done
+	$(call flat_timing,$(TOP_SIGNOFF),$(SLICE_SIGNOFF),$(TOP))
