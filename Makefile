@@ -161,6 +161,12 @@ ci:
 	$(call ci_step,top scan shift,$(MAKE) --no-print-directory top-scan-sim)
 	$(call ci_step,slice clock tree,$(MAKE) --no-print-directory slice-clock-check)
 	$(call ci_step,cells and SLVT share,$(MAKE) --no-print-directory cells-check)
+	$(call ci_step,ECO layout,$(MAKE) --no-print-directory eco-layout)
+	$(call ci_step,ECO frozen check,$(MAKE) --no-print-directory eco-check)
+	$(call ci_step,ECO equivalence,$(MAKE) --no-print-directory eco-equiv)
+	$(call ci_step,top around the ECO slice,$(MAKE) --no-print-directory top-eco-final)
+	$(call ci_step,top around the ECO slice equivalence,$(MAKE) --no-print-directory top-eco-equiv)
+	$(call ci_step,top around the ECO slice scan shift,$(MAKE) --no-print-directory top-eco-scan-sim)
 
 # Cells as placed in the four slices and the top, and the SLVT share of each level,
 # on the last stage that CI reaches at each level.
@@ -367,7 +373,12 @@ top-eco-signoff: $(TOP_ECO)/final.gds
 TOP_ECO_FLAT := $(TOP_ECO)/flat
 $(eval $(call flat_inputs,$(TOP_ECO_FLAT),$(TOP_ECO),$(ECO)))
 
-.PHONY: top-eco-flat-timing
+# Every chain of the top shifted through the ECO slices, whose chain lengths the
+# ECO's edit traced; the top's own chains are those of its stitch stage.
+.PHONY: top-eco-scan-sim top-eco-flat-timing
+top-eco-scan-sim: $(TOP_ECO)/11_final.odb $(ECO)/11_final.odb
+	$(call top_scan_sim,$(TOP_ECO),$(ECO)/11_final.v,$(ECO)/eco_edit.log)
+
 top-eco-flat-timing: $(TOP_ECO_FLAT)/cgd_top/parasitics/SS.spef $(TOP_ECO_FLAT)/cgd_slice/parasitics/SS.spef
 	$(call flat_timing,$(TOP_ECO_FLAT)/cgd_top,$(TOP_ECO_FLAT)/cgd_slice,$(TOP_ECO))
 
@@ -387,7 +398,7 @@ SIGNOFF_STEPS := slice-final slice-views top-final eco-layout eco-views top-eco-
   slice-signoff top-signoff eco-signoff top-eco-signoff \
   slice-flow-check slice-check slice-equiv slice-scan-sim slice-gatesim slice-clock-check \
   top-flow-check top-floorplan-check top-equiv top-scan-sim top-clock-check top-flat-timing cells-check \
-  eco-check eco-equiv eco-scan-sim eco-gatesim top-eco-equiv top-eco-flat-timing
+  eco-check eco-equiv eco-scan-sim eco-gatesim top-eco-equiv top-eco-scan-sim top-eco-flat-timing
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
