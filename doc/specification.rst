@@ -1839,3 +1839,24 @@ The lower grid carries most of the drop. Fed along every M9 strap instead of
 at the bumps, the first grid (M5 of 0.12 um at 5.4 um) dropped 3.7% at SS, and
 the doubled M5 of the table 1.9%. Spreading from the bumps to the M9 straps
 adds the rest, which the wide M8 and M9 straps keep small.
+
+ECO at the top
+~~~~~~~~~~~~~~
+
+The late change to the norm accumulator keeps the slice's outline, pins and
+macros, so the top's floorplan, netlist and tree stay as they are. The top is
+closed around the ECO slice from its own routed layout before the final
+stage:
+
+* The ECO slice's abstract differs from the frozen one only in its
+  obstructions on M2 to M6, where the ECO's cells and wires lie. The shapes
+  that it adds are laid over the slice's master in the top's database, so that
+  the router keeps clear of the old and the new abstract, and the top's nets
+  within 0.2 um of a new shape in any of the four copies are routed again.
+* The top's ECO rounds then repair timing on the ECO slice's timing views,
+  with every cell in place held, and the final stage writes the layout with
+  the ECO slice's GDS merged in.
+
+The top around the ECO slice has its own sign-off configuration, with the
+patched RTL and benches, the ECO slice's views and a frozen table that holds
+the top's outline, pins, logic, clock tree and placement to the frozen top.
