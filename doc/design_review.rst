@@ -91,7 +91,7 @@ where that run has not been made yet, the column says so.
      - serious
      - The gate's enable is ORed with the reset in ``cgd_clock_gate``.
      - four-state reset simulation; the sign-off command's gate-level runs
-       from random and all-one starts, which pass at the top (runs/top_signoff.rst)
+       from random and all-one starts, which pass at the top (run ``top_signoff``)
        and fail at the slice on a fault of that simulation (signoff/pending)
    * - R11
      - With ``scan_en`` held at 1 every ICG passes no edge in the timer, so a
@@ -100,21 +100,21 @@ where that run has not been made yet, the column says so.
      - The flow's constraints leave ``scan_en`` free; the flat timing script
        fails on any unclocked register.
      - flat timing in ``func`` and ``shift`` at SS and FF, with no unclocked
-       register (runs/top_tree_and_grid.rst)
+       register (run ``top_tree_and_grid``)
    * - R12
      - Three register files side by side put two pin edges against a
        neighbour's blockage, so the pins have no access point.
      - serious
      - Every pin edge faces at least 10 um of open space toward its lanes.
      - floorplan check in CI; slice routed with no unrouted macro net
-       (runs/slice_first_routed.rst)
+       (run ``slice_first_routed``)
    * - R13
      - With stock M5 straps the band's centre drops 17.7 mV (2.5%) against
        the slice's 1.0%.
      - serious
      - Widened or doubled M5 straps in the band, sized from a drop run; the
        top fed at bump areas.
-     - sign-off IR: 1.71% on VDD at the top (runs/top_signoff.rst); at the
+     - sign-off IR: 1.71% on VDD at the top (run ``top_signoff``); at the
        slice 0.742% on a copy with 25 flops unscanned, since the slice's own
        run needs the simulation that fails there (signoff/pending)
    * - R14
@@ -124,7 +124,7 @@ where that run has not been made yet, the column says so.
      - The slice port list stays at its width; the top uses at most 0.15 on
        M6 over the inner slices.
      - top global route with no M6 overflow over the inner slices: 673 and
-       670 nets on 860 tracks (runs/top_tree_and_grid.rst)
+       670 nets on 860 tracks (run ``top_tree_and_grid``)
    * - S1
      - After a core reset in mid-traffic the channel sender waits with PRB 8
        and the receive sender is inside PRB 1. Counting PRBs from zero on

@@ -1722,7 +1722,7 @@ Centre strip
   long edge, which M4 reaches only along its own direction. Turned by 90
   degrees, as first planned for the y buffer, the stubs lay across the M4
   tracks and the router found no access to any of the 534 y-buffer pins
-  (runs/top_ybuf_behind.rst).
+  (run ``top_ybuf_behind``).
 * The four state memories flank the CG engine in two columns. The west
   column (p and r) is mirrored (MY) and the east column (x and diagonal) is
   not, so that every pin edge faces the CG engine. In each column one memory
@@ -1829,11 +1829,11 @@ strip's cells. The memories are taken at 3.0 mW each in the analysis, and each
 slice at the 90.1 mW that its own sign-off measured. The slice's M6 pins stop
 at the band, so a slice's whole current enters through the straps above and
 below it. With the core's M7 alone over the slices and bumps at a 40 um pitch,
-sign-off read 6.1% (runs/top_routed.rst). With the slices' own M7 and the
+sign-off read 6.1% (run ``top_routed``). With the slices' own M7 and the
 bumps at 25 um, the same analysis on the grid alone gave 1.7%, and sign-off
 1.59% on VDD and 1.75% on VSS. The slices' M7 stops at the band, where they
 have no pins: over the band's M6 wires its coupling put 46 pins over the slew
-limit (runs/top_tree_and_grid.rst).
+limit (run ``top_tree_and_grid``).
 
 The lower grid carries most of the drop. Fed along every M9 strap instead of
 at the bumps, the first grid (M5 of 0.12 um at 5.4 um) dropped 3.7% at SS, and

@@ -596,7 +596,7 @@ clock pins as for others, and the sign-off command's electrical check judges
 them.
 
 These are the figures of the layout of commit ef46efc. On the first routed
-top the memories spanned most of a skew of 146.9 ps (runs/top_tree_and_grid.rst).
+top the memories spanned most of a skew of 146.9 ps (run ``top_tree_and_grid``).
 Across the hierarchy every slice's registers lie within 20 ps of the top's at
 both corners. The skew at SS is listed in ``signoff/pending``.
 On the slice, a copy with one leaf buffer of the tree removed fails with 42
@@ -724,13 +724,46 @@ slices and the top together, is over 35%, and prints the cells as placed
 against the planned 315,000. A copy of the slice's DEF with every LVT cell
 renamed to its SLVT twin fails at the slice and in total.
 
+Top around the ECO slice
+------------------------
+
+The top around the ECO slice (the specification's section "ECO at the top")
+has the same project checks as the frozen top, on its own layout in
+``build/cgd_top_eco`` and the ECO slice's in ``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - result on commit bc266e2
+   * - equivalence of the final netlist to the top's RTL, slices and memories
+       at their pins, ``scan_en`` at 0
+     - ``make top-eco-equiv``
+     - EQUIVALENT, 10 boxes
+   * - scan shift of all 40 chains, the slices' through the ECO netlist
+     - ``make top-eco-scan-sim``
+     - passes, the slices' chains 980 to 989 flops
+   * - flat timing, ``func``, with the four ECO slices
+     - ``make top-eco-flat-timing``
+     - setup +9.5 ps, hold +24.9 ps (SS) and +10.0 ps (FF), 0 unclocked,
+       0 unconstrained
+   * - flat timing, ``shift``
+     - ``make top-eco-flat-timing``
+     - setup +3,414.0 ps, hold as in ``func``
+
+The relink stage's net list comes from ``flow/top/slice_changes.py``. It stops
+the build when the block is missing from either abstract (seen with an empty
+file as the old abstract), when the two abstracts differ in size, and when
+the DEF has no placed copy or no routed net; only the first was tried.
+
 Continuous integration
 ----------------------
 
 ``.ci/run`` checks for the commands that CI needs and runs ``make ci``. Each
 step stops the run on a failure and prints its time. From an empty build on a
-clean clone of commit ef46efc, with a sign-off run beside it on the same
-machine, the run took 26 minutes:
+clean clone of commit ce8eb6c, with two sign-off runs beside it on the same
+machine, the run took 30 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -740,39 +773,54 @@ machine, the run took 26 minutes:
    * - unit tests (``python3 -m pytest -q tests``)
      - 3 s
    * - slice function (lock, design, bench, coverage, mutants)
-     - 97 s
+     - 111 s
    * - top function (the same)
-     - 444 s
+     - 430 s
    * - slice flow, synthesis to the final stage
-     - 128 s
+     - 119 s
    * - slice flow check and floorplan check
      - 8 s
    * - slice early sign-off on ``7_place.def``
-     - 107 s
+     - 101 s
    * - slice equivalence
-     - 26 s
+     - 22 s
    * - slice scan shift
-     - 5 s
+     - 4 s
    * - slice gate-level bench (``make slice-gatesim``)
-     - 10 s
+     - 8 s
    * - slice views
-     - 24 s
+     - 20 s
    * - top flow, synthesis to the final stage and the merged GDS
-     - 458 s
+     - 400 s
    * - top floorplan check
      - 5 s
    * - top early sign-off on ``7_place.def``
-     - 144 s
+     - 148 s
    * - top flow check
      - 5 s
    * - top equivalence
-     - 43 s
+     - 41 s
    * - top scan shift
-     - 15 s
+     - 19 s
    * - slice clock tree
      - 10 s
    * - cells and SLVT share
-     - 9 s
+     - 10 s
+   * - ECO layout (patched RTL, synthesis, edit, final stage)
+     - 68 s
+   * - ECO frozen check
+     - 11 s
+   * - ECO equivalence
+     - 25 s
+   * - top around the ECO slice (ECO views, relink, ECO rounds, final stage)
+     - 151 s
+   * - its equivalence
+     - 48 s
+   * - its scan shift
+     - 21 s
+
+The top around the ECO slice came out the same in that clone as in the
+project's own build, to the byte in its final DEF.
 
 In that clone there is no locked copy beside the project, so its lock check
 said N/A; in CI the lock is compared.
