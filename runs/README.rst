@@ -262,6 +262,51 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router; 132 deck markers at a slice's register-file pins
      - 16,712 (cells)
      - 123,194
+   * - `top_signoff_2 <top_signoff_2.rst>`_, ECO stage with slew buffers
+     - extracted after the two ECO rounds
+     - 13.2
+     - 0
+     - 9.3
+     -
+     - 0 router
+     -
+     - 128,052
+   * - `top_signoff_2 <top_signoff_2.rst>`_, sign-off
+     - sign-off, both modes
+     - 22.0
+     - 0
+     - 9.2
+     -
+     - 0 router; 132 deck markers at a slice's register-file pins
+     - 16,712 (cells)
+     - 123,203
+   * - `top_clock_skew <top_clock_skew.rst>`_, tree repair and tighter tree
+     - scratch copies, extracted after the final stage
+     - 13.2
+     - 0
+     - 9.3
+     -
+     - 0 router
+     -
+     - 128,052
+   * - `top_eco <top_eco.rst>`_, relink and ECO rounds
+     - extracted after the ECO rounds on the ECO slice's views
+     - 15.2
+     - 0
+     - 9.3
+     -
+     - 0 router
+     -
+     - 128,060
+   * - `top_eco <top_eco.rst>`_, first sign-off
+     - sign-off, both modes
+     - 21.7
+     - 0
+     - 9.2
+     -
+     - 0 router; 132 deck markers at a slice's register-file pins
+     - 16,713 (cells)
+     - 123,211
 
 The placed slice of the last run:
 
