@@ -140,3 +140,17 @@ passed, and
 
 Setup +21.7 ps, hold +9.2 ps, power 421.3 mW at TT, electrical, equiv, rtl,
 gatesim (24 of 24), ir and lvs passed in that run.
+
+The second whole run (both modes, ``-j 6``, with ``--record``), after those
+changes, ends SIGNOFF OPEN: 28 checks pass, frozen among them, and only drc
+(the tool rows) and ``levels`` are open.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cgd_top_eco (not signed off): 28 passed; open: drc, levels;
+   not applicable: antenna, rebuilt, faults, record
+   setup_slack_ns 0.02165   hold_slack_ns 0.009192   power_mw 421.3
+   drop/VDD 1.7096 %, drop/VSS 1.868 % (at most 2)
+
+A third run between them was stopped by the machine running out of memory
+while two sign-off runs and CI shared it, and gave no verdict.
