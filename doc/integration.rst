@@ -1,0 +1,601 @@
+Morpeth-CGD integration notes
+=============================
+
+``cgd_top`` goes into the chip as one hard block of 701.568 x 169.56 um, fed
+from a modelled micro-bump array that lands on its M9 straps. Inside it, four
+placements of the hardened slice ``cgd_slice`` stand in one row on the core's
+south edge, and the centre strip between the inner two holds every cell of
+the top and its six memories. The ports and registers are described in
+"Morpeth-CGD interface", and the sizes are derived in "Morpeth-CGD
+specification".
+
+We took the layout figures below from the frozen design's built files,
+``build/cgd_top/11_final.def`` and ``build/cgd_slice/cgd_slice.lef``. The top
+around the ECO slice places its slices, macros and pins in the same places
+(``build/cgd_top_eco/11_final.def``). Every other figure names the run in
+``runs/`` or the document that holds it.
+
+Slice abstract
+--------------
+
+The abstract is a ``CLASS BLOCK`` macro of 105.84 x 165.24 um. It has no
+``ORIGIN`` statement, so its origin is its lower left corner.
+
+* 673 signal pins, all on M4 at the east edge (x = 105.64 to 105.84 um),
+  between y = 56.124 and 109.116 um. From north to south they run ``rst_n``,
+  ``scan_en``, ``scan_in[0:7]``, ``dl_*``, ``clk`` (at y = 87.264 um),
+  ``ul_*`` and ``scan_out[0:7]``.
+* ``VDD`` and ``VSS`` as 20 M6 straps each, 0.288 um wide, across the width
+  from x = 1.08 to 104.76 um. Ten of each lie below the band and ten above it.
+  The last strap below the band ends at y = 54.436 um and the first above it
+  starts at y = 110.516 um, 56.08 um apart.
+* Obstructions on M1 to M6 and on the implant layers. None lies on M6 inside
+  the band, and nothing is drawn on M7 or above.
+
+The M6 band is the middle third of the slice, from y = 55.08 to 110.16 um.
+The abstract leaves it open on M6 because the top routes the outer slices'
+buses across it.
+
+Note that the specification (section "Floorplan and power of the slice",
+"Power grid") and the grid stage's log (``build/cgd_slice/3_pdn.log``) put the
+band's straps at 54.58 and 110.66 um. The straps in the abstract and in the
+slice's DEF lie 0.144 um lower on both sides. The gap between them is the
+same.
+
+Placements
+----------
+
+The DEF gives each slice as a ``FIXED`` component. For ``FN`` the location is
+the lower left corner of the mirrored outline.
+
+.. list-table:: Slice placements (``build/cgd_top/11_final.def``)
+   :header-rows: 1
+
+   * - instance
+     - DEF orientation
+     - origin (um)
+     - x extent (um)
+     - pin edge at x (um)
+     - pin edge faces
+   * - ``u_slice0``
+     - N (R0)
+     - 2.160, 2.160
+     - 2.160 to 108.000
+     - 108.000
+     - the west channel
+   * - ``u_slice1``
+     - N (R0)
+     - 118.800, 2.160
+     - 118.800 to 224.640
+     - 224.640
+     - the centre strip
+   * - ``u_slice2``
+     - FN (MY)
+     - 476.928, 2.160
+     - 476.928 to 582.768
+     - 476.928
+     - the centre strip
+   * - ``u_slice3``
+     - FN (MY)
+     - 593.568, 2.160
+     - 593.568 to 699.408
+     - 593.568
+     - the east channel
+
+Every slice spans y = 2.16 to 167.40 um. The mirror is about the vertical
+axis, so a pin has the same height and order in all four copies. The channels
+(x = 108.000 to 118.800 and 582.768 to 593.568 um) are 10.8 um wide and have
+no rows. The strip runs from x = 224.640 to 476.928 um (252.288 um). These
+places agree with the specification (section "Floorplan and power of the
+top", "Slices and channels") and with the ``SLICE`` lines of
+``build/cgd_top/1_floorplan.log``.
+
+The six memories of the strip are fixed in the DEF at the places that the
+specification's section "Centre strip" gives. The parent sees none of them.
+
+Pins of the block
+-----------------
+
+All 370 signal pins are on M5, each 0.024 x 0.5 um at the die's edge, and
+only along the strip, from x = 232.668 to 468.924 um (8 um in from each end of
+the strip, on the M5 tracks). Buses run in bit order with bit 0 to the west.
+The north edge has 204 pins, on average 24.25 M5 tracks apart, and the south
+edge 166, 29.83 tracks apart (``build/cgd_top/2_pins.log``).
+
+.. list-table:: Pin groups, west to east (``build/cgd_top/11_final.def``)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - x (um)
+   * - north
+     - ``chan_tdata[0:63]``
+     - 64
+     - 232.668 to 306.012
+   * - north
+     - ``chan_tvalid``, ``chan_tready``, ``chan_tlast``, ``chan_tuser``
+     - 4
+     - 307.164 to 310.668
+   * - north
+     - ``rx_tdata[0:63]``
+     - 64
+     - 311.820 to 385.116
+   * - north
+     - ``rx_tvalid``, ``rx_tready``, ``rx_tlast``, ``rx_tuser``
+     - 4
+     - 386.316 to 389.772
+   * - north
+     - ``eq_tdata[0:63]``
+     - 64
+     - 390.924 to 464.268
+   * - north
+     - ``eq_tvalid``, ``eq_tready``, ``eq_tlast``, ``eq_tuser``
+     - 4
+     - 465.420 to 468.924
+   * - south
+     - ``scan_in[0:39]``
+     - 40
+     - 232.668 to 288.492
+   * - south
+     - ``scan_en``
+     - 1
+     - 289.932
+   * - south
+     - ``paddr[0:11]``
+     - 12
+     - 291.372 to 307.116
+   * - south
+     - ``psel``, ``penable``, ``pwrite``
+     - 3
+     - 308.556 to 311.436
+   * - south
+     - ``pwdata[0:31]``
+     - 32
+     - 312.828 to 357.228
+   * - south
+     - ``presetn``, ``pclk``, ``clk``, ``rst_n``
+     - 4
+     - 358.668, 360.108, 361.548, 362.988
+   * - south
+     - ``prdata[0:31]``
+     - 32
+     - 364.380 to 408.780
+   * - south
+     - ``pready``, ``pslverr``
+     - 2
+     - 410.220, 411.660
+   * - south
+     - ``scan_out[0:39]``
+     - 40
+     - 413.100 to 468.924
+
+The streams are on the north edge and the APB, clocks, resets and scan on the
+south edge, as the pin lists of ``flow/top/settings.tcl`` order them for the
+pin stage (``flow/top/pins.tcl``) and as the specification's table "Pins"
+gives them. The floorplan check holds the placed top to the same sides
+("Morpeth-CGD verification", section "Floorplan and cell checks").
+
+The two supply pins are the M9 straps described under "Power grid".
+
+Routing layers and the M6 band
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - clock
+     - supplies
+     - from
+   * - ``cgd_top``
+     - M2 to M7
+     - M4 to M7
+     - M1, M2 and M5 to M9
+     - ``flow/top/settings.tcl``, ``signoff/cgd_top.limits.toml``
+   * - ``cgd_slice``
+     - M2 to M6
+     - M4 to M6
+     - M1, M2, M5 and M6
+     - ``flow/slice/settings.tcl``, ``signoff/cgd_slice.limits.toml``
+
+The block's M8 and M9 carry its supply mesh over the whole die, and M2 to M7
+carry its signals across the slices as well as the strip. The parent therefore
+has none of M1 to M9 free over the block and must route around it.
+
+An outer slice's 673 wires climb from M4 to M6 in its channel and cross the
+inner slice in the band, from y = 57.24 to 112.32 um in the die (860 M6
+tracks), with no repeater. Over ``u_slice1`` and ``u_slice2`` the band carries
+673 and 670 nets (run Y of ``top_tree_and_grid``). The global route holds
+back only 5% of M6 outside the strip, against 25% of every other layer,
+because the router counts whole tracks in each gcell and a larger share would
+leave fewer tracks than the band needs (specification, section "Slices and
+channels").
+
+Two cuts in the grid serve the band:
+
+* The slices' own M7 straps stop at the band's edges (440 straps cut, 3,520
+  vias removed, ``build/cgd_top/3_pdn.log``). Over the band's wires their
+  coupling had put 46 pins over the slew limit (``top_tree_and_grid``).
+* The strip's M6 straps stop 5.4 um short of both strip edges, at x = 230.040
+  and 471.528 um (``build/cgd_top/3_pdn.log``), so that the band's wires come
+  down to the stations there.
+
+Power grid
+----------
+
+The layers below M8 are listed in the specification (section "Floorplan and
+power of the top", "Power grid"). The parent meets the mesh on M9.
+
+.. list-table:: Supply mesh (``build/cgd_top/11_final.def``)
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - extent
+   * - M9, the supply pins
+     - 2.0 um, vertical, 97 per net, ``VSS`` centred at x = 4.16 + 7.2k um and
+       ``VDD`` at x = 7.76 + 7.2k um (k = 0 to 96)
+     - y = 2.151 to 167.409 um
+   * - M8
+     - 2.0 um, horizontal, 7.2 um apart for each net, 23 per net
+     - x = 3.488 to 699.960 um (``VDD``), 2.528 to 698.160 um (``VSS``)
+   * - M7 over the slices
+     - 0.544 um pairs at 1.92 um, cut at the band
+     - each slice
+   * - M7 elsewhere
+     - 0.544 um pairs at 10.8 um
+     - strip and channels
+
+We model the bumps as a fine-pitch array, because the block sits under the
+SoC's bump field and not at pads on the die's edge. The pads are 12 um square
+at a 25 um pitch, with ``VDD`` and ``VSS`` in a checkerboard centred on the die
+(``flow/top/settings.tcl``). On this outline that gives 95 ``VDD`` and 94
+``VSS`` pads, which feed 396 and 393 points on the M9 straps under them
+(``build/cgd_top/drop_check.log``, run ``top_tree_and_grid``). Sign-off takes
+those points as the supply's sources (the ``[power]`` table of
+``signoff/cgd_top_common.toml``).
+
+The chip's own bump map must be compared with this model. A different pitch or
+phase moves the sources, and the top's drop figure then no longer holds.
+``make top-drop`` writes the points from the layout, and the drop must be
+judged again on them.
+
+The block draws 421.3 mW at TT on the bench's workload (``top_signoff_2``).
+That analysis counts each slice at 90.1 mW, the figure of its own sign-off,
+because the slice's timing view carries no power. Each memory counts at
+3.0 mW (``signoff/cgd_top_common.toml``, ``signoff/cgd_top.limits.toml``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin (south edge, x)
+     - func
+     - shift
+     - sinks
+   * - ``clk``
+     - 361.548 um
+     - 709 ps (1.41 GHz)
+     - 10 ns
+     - the top's core registers, the six memories and the four slices' ``clk``
+       pins
+   * - ``pclk``
+     - 360.108 um
+     - 10 ns
+     - 10 ns
+     - the APB registers and the ``pclk`` side of the crossings
+
+``clk`` and ``pclk`` are asynchronous, so the parent may take them from
+unrelated sources. Both must run during either reset. The constraints add
+21 ps of setup and 8 ps of hold uncertainty and derate cells and wires by 5%,
+with setup judged at SS (0.63 V, 100 C) and hold at SS and FF
+(``constraints/cgd_top.sdc``, specification section "Timing budgets").
+
+The block's trees, as the project's clock check measures them on the routed
+top ("Morpeth-CGD verification", section "Clock trees", layout of commit
+ef46efc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+   * - ``clk``
+     - 431.4 to 464.7
+     - 248.6 to 276.6
+   * - ``pclk``
+     - 140.6 to 143.7
+     - 79.8 to 82.7
+
+The mean ``clk`` arrival at SS is 443.4 ps (``top_clock_skew``). The port
+budgets count from the mean clock arrival at the block's registers, not from
+the clock pin (specification, section "Timing budgets"). The parent must
+therefore read every budget as time after the block's registers see the edge,
+about 443 ps after it reaches the ``clk`` pin at SS, or build its own tree to
+that insertion.
+
+Note that the SDC files take that reference from ``at_mean_arrival``, which
+they load from the sign-off machine's ``/opt/signoff/sdc.tcl``. A parent flow
+without that file must replace it, for example by the clock latency above.
+
+``scan_en`` changes only at the shift rate. It must be stable for at least 14
+``clk`` periods (9.9 ns) before an active edge of either clock ("Morpeth-CGD
+interface", section "Scan"). The flow times its paths over 14 periods
+(``constraints/cgd_top_flow.sdc``) and the sign-off modes hold it at 0 or 1.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every crossing lies inside the block. The sign-off configuration lists them
+as ``[[crossing]]`` entries (``signoff/cgd_top_common.toml``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - signals
+     - direction
+     - how it is met
+   * - reset (func)
+     - ``rst_n``
+     - pin to ``clk``
+     - its own two-flop synchronizer
+   * - reset (func)
+     - ``presetn``
+     - pin to ``pclk``
+     - its own two-flop synchronizer
+   * - other (shift)
+     - ``rst_n``, ``presetn``
+     - pins
+     - the synchronizers' second stages take SI, so the pins reach only the
+       first stages, which are on no chain
+   * - synchronizer
+     - ``u_apb.settings_req*``, ``u_apb.apb_reset_state*``,
+       ``u_apb.measure_req*``
+     - ``pclk`` to ``clk``
+     - each into a ``cgd_sync``
+   * - synchronizer
+     - ``u_apb.u_core.settings_ack*``, ``core_reset_state*``,
+       ``apb_reset_echo*``, ``settings_valid*``, ``measure_ack*``
+     - ``clk`` to ``pclk``
+     - each into a ``cgd_sync``
+   * - qualified
+     - ``u_apb.settings_word*``
+     - ``pclk`` to ``clk``
+     - held from before the request toggle flips until the acknowledge
+       returns, and taken behind the synchronized toggle
+   * - qualified
+     - ``u_apb.u_core.measure_word*``
+     - ``clk`` to ``pclk``
+     - changes only when a request is answered, and taken behind the
+       synchronized acknowledge
+
+The constraints bound every path between the two clocks, in both directions,
+by one ``clk`` period (709 ps) with the clock latency ignored, and check no
+hold across them. Each reset pin is bounded by one period of its own clock to
+its synchronizer's first stage (709 ps for ``rst_n``, 10 ns for ``presetn``),
+again without a hold check (``constraints/cgd_top.sdc``, "CLOCK CROSSINGS"
+and "RESETS").
+
+Resets
+------
+
+Each reset pin is asynchronous and active low. It passes through
+``cgd_reset_sync``, two flops in its own domain, whose output resets every
+other flop of that domain synchronously. The minimum low time of each is
+4 ``pclk`` cycles, 40 ns ("Morpeth-CGD interface", section "Resets").
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+* It clears the core: the streams, buffers, PRB ring, state slots, work in
+  flight and the core's copy of the settings.
+* The 40 ns come from the settings crossing. The core's reset state must
+  reach the APB side through a two-flop synchronizer, and 4 ``pclk`` cycles
+  give it at least three edges to sample, after which the APB side sends the
+  settings word again (specification, section "Reset length check").
+* ``chan_tready``, ``rx_tready`` and ``eq_tvalid`` are 0 during the reset and
+  for two ``clk`` cycles after ``rst_n`` rises. The registers keep their
+  values, and ``STATUS[1]`` reads 1 and ``STATUS[2]`` 0 during the reset.
+* No subcarrier is admitted until the core holds the settings again. Each
+  input stream then discards beats up to the next one with ``tuser`` = 1, so
+  the senders may be anywhere in a PRB when the reset comes.
+
+``presetn`` alone
+~~~~~~~~~~~~~~~~~
+
+* It clears the registers to their reset values and the settings handshake.
+  ``pready`` is 0 during the reset and for the two synchronizer cycles after
+  ``presetn`` rises, and an access offered then waits.
+* The core keeps running on the settings it holds and ignores the request
+  line. Once the APB side leaves reset it sends the register values, which are
+  now 0, so the core ends with S_A = S_D = 0 and every SINR reads 4095 (run
+  ``apb_reset`` in "Morpeth-CGD verification", section "Test plan"). The
+  chip's software must write ``SIGMA2_A`` and ``SIGMA2_D`` again after every
+  APB reset.
+
+At power-up both resets must be applied, each for at least 40 ns with both
+clocks running, as every run of the top's testbench starts. The four-state
+run starts from unknown inputs and finds no unknown on the stream and APB
+control outputs after resets of exactly 40 ns ("Morpeth-CGD verification",
+section "Four-state reset simulation").
+
+The slices' ``rst_n`` is not a pin of the block. The slices take the top's
+synchronized core reset, registered once more at their boundary, and a reset
+of one cycle or more ends every pass in flight (specification, section
+"Slice interface and commands"). Its budget at the slice's pin is 20 ps to
+400 ps after the mean clock arrival (``signoff/cgd_slice.toml``).
+
+Streams
+-------
+
+The three AXI4-Stream interfaces run on ``clk``. ``chan`` and ``rx`` take
+channel estimates and received samples, and ``eq`` returns the equalized
+symbols with their SINR. Beat formats and the rules for ``tready`` are in
+"Morpeth-CGD interface", sections "Channel stream", "Receive stream" and
+"Output stream". The frame markers (section "Frames") are:
+
+* ``chan_tuser`` on the first beat of the first PRB of a frame, and
+  ``rx_tuser`` on the first beat of that PRB's first subcarrier. Both senders
+  must mark the same PRB.
+* ``eq_tuser`` on layer 0 of the first subcarrier of a frame, and
+  ``eq_tlast`` on layer 7 of every subcarrier.
+* ``chan_tlast`` and ``rx_tlast`` are not read, because the block counts beats
+  itself. The sign-off configuration lists them as unread inputs.
+
+The marks change the framing only after a core reset. Outside that they are
+passed through to the output.
+
+The port budgets are those of the specification's section "Timing budgets"
+(284 ps in and 319 ps out for the streams, 3.0 ns for APB). They assume the
+channel estimator and the FFT adjacent on the inputs and the demapper on the
+output. Sign-off drives every input through a ``BUFx2_ASAP7_75t_L`` and loads
+every output with 4 fF (``signoff/cgd_top_common.toml``), so the neighbours
+should stand close to the strip's north edge.
+
+Supply drop between the levels
+------------------------------
+
+The static drop limit is 3% per rail, 1.0% in the slice and 2.0% at the top
+(specification, section "Power grid" of the top). The top's share counts from
+the bumps to the slices' M6 pins and to the strip's cells, and the slice's
+share from its M6 pins to its cells, so the two add up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - limit file
+     - VDD
+     - VSS
+     - run
+   * - ``cgd_slice``
+     - 1.0%
+     - ``signoff/cgd_slice.limits.toml``
+     - 0.742%
+     - 0.732%
+     - ``slice_signoff_2``
+   * - ``cgd_top``
+     - 2.0%
+     - ``signoff/cgd_top.limits.toml``
+     - 1.710%
+     - 1.868%
+     - ``top_signoff_2``
+   * - sum
+     - 3.0%
+     -
+     - 2.45%
+     - 2.60%
+     -
+
+* The slice's figure comes from ``build/cgd_slice/unscanned_control``, the
+  same flow with the 25 clock-gate control flops left unscanned, because the
+  sign-off command's power and drop items fail on the routed slice
+  (``signoff/pending``). It is an estimate for the frozen layout.
+* The ECO slice's drop was not measured. The top around the ECO slice reads
+  1.710% and 1.868% (``top_eco``).
+* The 3% starts at the bumps. What the package and the parent's supply lose
+  ahead of them is outside it.
+
+Views
+-----
+
+``make handoff`` collects the views into ``build/handoff/frozen`` (the frozen
+slice and top) and ``build/handoff/eco`` (the ECO slice and the top around
+it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``cgd_slice``
+     - ``cgd_top``
+     - corners or modes
+   * - GDS
+     - the routed layout, with its via cells renamed after the block and no
+       time stamps
+     - the top's layout with the slices' GDS merged in
+     - one
+   * - LEF
+     - the abstract described above
+     - not written
+     - one
+   * - Liberty
+     - one timing model a corner, each written in a session of its own
+     - not written
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - netlist
+     - the routed netlist
+     - the routed netlist, ``u_slice0`` to ``u_slice3`` as instances of
+       ``cgd_slice``
+     - one
+   * - SPEF
+     - the routed wires
+     - the routed wires of the top alone
+     - one file for each extraction corner
+   * - SDC
+     - ``cgd_slice_func.sdc``, ``cgd_slice_shift.sdc``
+     - ``cgd_top_func.sdc``, ``cgd_top_shift.sdc``
+     - ``func``, ``shift``
+
+Note these points about the views:
+
+* The kit has no layout for the memories. In the top's GDS, which holds the
+  slices' own, the cells ``fakeram7_64x256``, ``fakeram_256x128`` and
+  ``fakeregfile_128x64`` are empty (``build/cgd_top/final.gds``, read with
+  KLayout), and the chip's memory layouts must go into them. The memories
+  have typical timing views only, so the constraints derate them by 10% at
+  both levels.
+* The slice's timing models come from its routed layout with extracted wires
+  and ``constraints/cgd_slice_views.sdc``, which leaves out the inputs'
+  driving cell because the top drives the slice's pins with its own cells.
+  They carry no power.
+* The kit has one set of extraction rules, so every corner's SPEF holds the
+  same resistance and capacitance (``flow/top/level_parasitics.tcl``). The
+  sign-off of ``top_signoff_2`` read 283.2 pF of wire at SS, TT and FF alike
+  (``build/signoff_top/report.json``).
+* The top has no abstract or timing model of its own. The parent can time it
+  from its netlist and SPEF with the slice's models in place of the slices,
+  or flat with the slices' netlists and SPEF as well, as
+  ``make top-flat-timing`` does.
+
+The ECO set keeps the frozen outline, 675 pins and six macros of the slice
+(``slice_eco``), and its abstract differs only in 536 obstruction shapes on
+M2 to M6 (``top_eco``). The top around it keeps the frozen top's outline,
+pins, pin order, logic, clock tree and placement, but for one repair buffer
+that was resized (``top_eco``). The ECO slice's setup slack at sign-off is
+12.4 ps against the frozen slice's 26.1 ps (``slice_eco``).
+
+Open items
+----------
+
+Nothing is signed off. The items below are those of ``signoff/pending`` and
+of the README's status, and the last one adds what the views leave open.
+
+* ``cgd_slice`` and the ECO slice are OPEN on ``gatesim``, ``power`` and
+  ``ir``. The sign-off command's own simulation fails every run on the routed
+  netlist, while ``make slice-gatesim`` and ``make eco-gatesim`` pass all six
+  runs on the same netlists. Power and drop on the exact slice layouts are not
+  measured by sign-off.
+* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` and
+  ``levels``. The drc markers (32 of ``M4.S.2`` and 100 of ``M4.W.3``) stand
+  at the pins of the register file ``u_fwd_ram.g_macro[0]`` inside
+  ``u_slice1``, at x = 128.08 to 128.22 um and y = 132.78 to 138.11 um, where
+  the top's sign-off does not draw the black box's pins. The slice's own drc
+  passed at the pin edges of three of its six register files. ``levels`` stays
+  open while the slices' runs are.
+* The top's ``clk`` skew is 33.3 ps at SS against the 30 ps limit (28.0 ps at
+  FF), after three attempts (``top_clock_skew``). Every slice's registers lie
+  within 20 ps of the top's.
+* The cells as placed are 373,239, 18.5% over the planned 315,000
+  (``make cells-check``, commit 4f90220).
+* For the chip itself, the memories have no layout, the top has no abstract
+  or timing model, the SDC files need the sign-off machine's
+  ``at_mean_arrival``, and the drop holds only for the modelled bump array.
