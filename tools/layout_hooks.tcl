@@ -42,3 +42,9 @@ proc build_clock_tree_cloning_gates {args} {
 proc repair_setup_in_small_steps {args} {
   repair_timing {*}$args -few_cells
 }
+
+# HOLD REPAIR OF MISSING ENDS ONLY
+# Ends that already meet the hold margin get no padding buffers.
+proc repair_hold_of_missing_ends {args} {
+  repair_timing -hold {*}$args -hold_missed_only
+}
