@@ -55,7 +55,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_of_missing_ends -hold_margin $hold_margin
 detailed_placement
 check_placement
 

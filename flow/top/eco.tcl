@@ -52,7 +52,7 @@ proc eco_round {round} {
   global_route -start_incremental
   set_repair_effort high
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold_of_missing_ends -hold_margin $eco_hold_margin
   set slew_loads [buffer_slow_loads $round]
 
   set held {}

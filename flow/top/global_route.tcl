@@ -17,7 +17,7 @@ report_band $out_dir/9_global_route.guide
 # incremental route overflowed by 460 tracks where it had 135 before.
 estimate_parasitics -global_routing
 repair_setup_in_small_steps -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_of_missing_ends -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental

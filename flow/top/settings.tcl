@@ -143,7 +143,11 @@ set scan_pairs {
 set place_density 0.65
 set repair_effort high
 set setup_margin 10                    ;# ps
-set hold_margin 10                     ;# ps
+# Hold repair mends the ends that miss this margin and pads no other end. With
+# 10 ps and padding, the tree stage and the global route added 18,600 hold
+# buffers, 13,000 of them on scan links, and hold ended 9 ps above the margin
+# that the constraints' hold uncertainty already holds.
+set hold_margin 3                      ;# ps
 
 # ECO
 set eco_setup_margin 15                ;# ps, on the routed layout's extraction
