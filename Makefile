@@ -320,7 +320,7 @@ eco-scan-sim: $(ECO)/11_final.odb
 
 # The ECO's own sign-off, once its layout exists.
 eco-signoff: $(ECO)/final.gds
-	signoff run signoff/cgd_slice_eco.toml --out build/signoff_slice_eco -j $(SIGNOFF_JOBS)
+	signoff run signoff/cgd_slice_eco.toml --out build/signoff_slice_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 .PHONY: eco-scan-sim eco-signoff
 
@@ -367,7 +367,7 @@ top-eco-equiv: $(TOP_ECO)/11_final.odb
 	$(call prove_equal,cgd_top,$(TOP_ECO)/equiv,$(TOP_ECO)/11_final.v,$(TOP)/synth_stages,$(TOP_RTL),$(call level_libs,top),$(call design_clocks,designs/cgd_top.json),scan_en=0,scan_out)
 
 top-eco-signoff: $(TOP_ECO)/final.gds
-	signoff run signoff/cgd_top_eco.toml --out build/signoff_top_eco -j $(LEVEL_SIGNOFF_JOBS)
+	signoff run signoff/cgd_top_eco.toml --out build/signoff_top_eco -j $(LEVEL_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Flat timing of the top and the four ECO slices on their routed layouts.
 TOP_ECO_FLAT := $(TOP_ECO)/flat
@@ -384,24 +384,25 @@ top-eco-flat-timing: $(TOP_ECO_FLAT)/cgd_top/parasitics/SS.spef $(TOP_ECO_FLAT)/
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the ECO included, then the sign-off command on
-# each and the project's own checks. Each step runs even when an earlier one fails;
-# the list of failed steps ends the run.
-LEVEL_SIGNOFF_JOBS ?= 4
+# each and the project's own checks, by flow/signoff_steps.sh: the layouts in
+# order, the two slice runs side by side, then the two top runs in order beside
+# the project's checks. SIGNOFF_RECORD=--record writes each run's figures to
+# runs/signoff.csv.
+LEVEL_SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
 .PHONY: slice-signoff top-signoff signoff
 slice-signoff: $(SLICE)/views.ready
-	signoff run signoff/cgd_slice.toml --out build/signoff_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/cgd_slice.toml --out build/signoff_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 top-signoff: $(TOP)/final.gds
-	signoff run signoff/cgd_top.toml --out build/signoff_top -j $(LEVEL_SIGNOFF_JOBS)
+	signoff run signoff/cgd_top.toml --out build/signoff_top -j $(LEVEL_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-SIGNOFF_STEPS := slice-final slice-views top-final eco-layout eco-views top-eco-final \
-  slice-signoff top-signoff eco-signoff top-eco-signoff \
-  slice-flow-check slice-check slice-equiv slice-scan-sim slice-gatesim slice-clock-check \
+SIGNOFF_LAYOUTS := slice-final slice-views top-final eco-layout eco-views top-eco-final
+SIGNOFF_SLICE_RUNS := slice-signoff eco-signoff
+SIGNOFF_TOP_RUNS := top-signoff top-eco-signoff
+SIGNOFF_CHECKS := slice-flow-check slice-check slice-equiv slice-scan-sim slice-gatesim slice-clock-check \
   top-flow-check top-floorplan-check top-equiv top-scan-sim top-clock-check top-flat-timing cells-check \
   eco-check eco-equiv eco-scan-sim eco-gatesim top-eco-equiv top-eco-scan-sim top-eco-flat-timing
 
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "SIGNOFF STEP $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; echo "SIGNOFF STEPS PASSED"
+	flow/signoff_steps.sh "$(SIGNOFF_LAYOUTS)" "$(SIGNOFF_SLICE_RUNS)" "$(SIGNOFF_TOP_RUNS)" "$(SIGNOFF_CHECKS)"
