@@ -39,5 +39,9 @@ cell_models = $(SYNTH) models $(addprefix --lib ,$(2)) -o $(1) > $(1).log 2>&1 |
 # Gate-level runs: FILE_LIST TOP PLUSARGS...
 GATE_SIM := tools/gate_sim.sh
 
+# $(call record_activity,FILE_LIST,TOP,VCD_FILE,PLUSARGS)
+# A gate-level run as above that also dumps every signal of the design, for power.
+record_activity = $(GATE_SIM) $(1) $(2) -vcd $(3) $(4)
+
 # Commands that CI needs on the path.
 TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
