@@ -406,3 +406,4 @@ SIGNOFF_CHECKS := slice-flow-check slice-check slice-equiv slice-scan-sim slice-
 
 signoff:
 	flow/signoff_steps.sh "$(SIGNOFF_LAYOUTS)" "$(SIGNOFF_SLICE_RUNS)" "$(SIGNOFF_TOP_RUNS)" "$(SIGNOFF_CHECKS)"
+include flow/power.mk
