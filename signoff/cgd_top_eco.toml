@@ -18,5 +18,4 @@ gds = "build/cgd_top_eco/final.gds"
 [frozen]
 start = "build/cgd_top/11_final.def"
 keep = ["outline", "pins", "pin_order", "logic", "clock_tree", "placement"]
-reason = "the slices' norm accumulators grew to 26 bits behind the same ports, which moves the slices' output timing only; the one cell that repair resized was moved one site by legalization"
-except = ["rebuffer10594"]
+reason = "the slices' norm accumulators grew to 26 bits behind the same ports, which moves the slices' output timing only; the top's ECO rounds change no cell on the ECO views"
