@@ -23,6 +23,11 @@ proc buffer_slow_loads {round} {
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} continue
     set load [get_pins [lindex $line 0]]
+    # A driver's own pin on the list is slow from its loads, which are listed too
+    if {[get_property $load direction] ne "input"} {
+      puts [format "ECO round %s: slew %s at a driver, left to its loads" $round [lrange $line 0 2]]
+      continue
+    }
     set net [get_nets -of_objects $load]
     set driver [get_pins -of_objects $net -filter "direction==output"]
     lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
