@@ -107,9 +107,13 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# The register file sits inside the slices only. It is given as a black box here
+# too, so that its pins are drawn under the slices' wiring.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "cgd_slice"
