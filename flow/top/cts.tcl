@@ -55,7 +55,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_of_missing_ends -hold_margin $hold_margin
+# Hold repair here also pads the ends that meet hold narrowly. Without the
+# padding, scan_en's paths into the APB core missed hold by 0.6 ps at SS in flat
+# timing, whose port budgets count from a mean arrival that takes in the slices'
+# registers too. The later stages mend missing ends only.
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

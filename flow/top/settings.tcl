@@ -143,10 +143,9 @@ set scan_pairs {
 set place_density 0.65
 set repair_effort high
 set setup_margin 10                    ;# ps
-# Hold repair mends the ends that miss this margin and pads no other end. With
-# 10 ps and padding, the tree stage and the global route added 18,600 hold
-# buffers, 13,000 of them on scan links, and hold ended 9 ps above the margin
-# that the constraints' hold uncertainty already holds.
+# The constraints' hold uncertainty already holds 8 ps. With 10 ps more and
+# padding at every stage, the tree stage and the global route added 18,500 hold
+# buffers, 13,000 of them on scan links, and hold ended 9 ps above the margin.
 set hold_margin 3                      ;# ps
 
 # ECO
