@@ -402,8 +402,10 @@ SIGNOFF_SLICE_RUNS := slice-signoff eco-signoff
 SIGNOFF_TOP_RUNS := top-signoff top-eco-signoff
 SIGNOFF_CHECKS := slice-flow-check slice-check slice-equiv slice-scan-sim slice-gatesim slice-clock-check \
   top-flow-check top-floorplan-check top-equiv top-scan-sim top-clock-check top-flat-timing cells-check \
-  eco-check eco-equiv eco-scan-sim eco-gatesim top-eco-equiv top-eco-scan-sim top-eco-flat-timing
+  eco-check eco-equiv eco-scan-sim eco-gatesim top-eco-equiv top-eco-scan-sim top-eco-flat-timing \
+  slice-power-drop eco-power-drop
 
 signoff:
 	flow/signoff_steps.sh "$(SIGNOFF_LAYOUTS)" "$(SIGNOFF_SLICE_RUNS)" "$(SIGNOFF_TOP_RUNS)" "$(SIGNOFF_CHECKS)"
 include flow/power.mk
+
