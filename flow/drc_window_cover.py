@@ -69,6 +69,19 @@ def windows(folder):
     return boxes
 
 
+def union_length(spans):
+    length = 0.0
+    reach = None
+    for bottom, top, *_ in sorted(spans):
+        if reach is None or bottom > reach:
+            length += top - bottom
+            reach = top
+        elif top > reach:
+            length += top - reach
+            reach = top
+    return length
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -79,6 +92,7 @@ def main():
 
     (width, height), low, high, depth = pin_span(args.lef)
     placed = macros(args.def_path, args.master)
+    spans = {name: [] for name, _, _, _ in placed}
     for folder in args.folders:
         boxes = windows(folder)
         for name, x, y, orient in placed:
@@ -90,18 +104,12 @@ def main():
                 common = box & strip
                 if not common.empty() and common.height() > 0:
                     covered.append((common.bottom, common.top, window))
-            covered.sort()
-            length = 0.0
-            reach = None
-            for bottom, top, _ in covered:
-                if reach is None or bottom > reach:
-                    length += top - bottom
-                    reach = top
-                elif top > reach:
-                    length += top - reach
-                    reach = top
+            spans[name] += [(bottom, top) for bottom, top, _ in covered]
+            length = union_length(covered)
             names = " ".join(sorted({window for _, _, window in covered}))
             print(f"COVER {folder} {name} {length:.2f} of {high - low:.2f} um {names}")
+    for name, found in spans.items():
+        print(f"UNION {name} {union_length(found):.2f} of {high - low:.2f} um over {len(args.folders)} runs")
 
 
 if __name__ == "__main__":
