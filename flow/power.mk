@@ -1,8 +1,7 @@
 # POWER AND DROP
 # Power at TT and the static drop on VDD and VSS of a routed slice, by the layout
-# tool, on the activity of the workload's gate-level run on the same netlist. This
-# stands in for the sign-off's power and drop checks of the slice, which need its
-# gate-level simulation of the routed netlist, and that fails.
+# tool, on the activity of the workload's gate-level run on the same netlist, as a
+# second reading beside the sign-off's power and drop checks of the slice.
 POWER_SDC := constraints/cgd_slice_func.sdc
 POWER_LIMITS := signoff/cgd_slice.limits.toml
 POWER_SCOPE ?= cgd_slice_tb/dut

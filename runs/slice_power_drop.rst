@@ -8,8 +8,9 @@ for its buses the straps lie every 5.4 um, but across the band (55.08 to
 above starts at 110.66 um, and the cells in between are fed along the doubled
 M5 straps alone. The limits allow a static drop of 1.0% of the supply.
 
-The sign-off's power and ir checks of the slice cannot run, because its
-simulation of the routed netlist fails (run ``slice_signoff_3``). We therefore
+The sign-off's power and ir checks of the slice could not run at first,
+because its simulation of the routed netlist failed (run ``slice_signoff_3``;
+the cause was the bench's own race, run ``slice_gatesim_race``). We therefore
 measured both with the layout tool on the routed databases, the frozen slice
 (``build/cgd_slice/11_final.odb``) and the ECO slice
 (``build/eco/11_final.odb``), on commit ac09102:
@@ -179,3 +180,35 @@ Not checked
 - The drop at the top. The slice's pins are taken as ideal, and the top's own
   straps and bumps are left out.
 - Current density. No electromigration limit was judged.
+
+Against the sign-off
+--------------------
+
+Once the bench's race was mended (commit ebd2f29), the sign-off's own power and
+ir checks ran on the same two databases (``--only power,ir``) and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen slice
+     - ECO slice
+   * - power at TT, sign-off
+     - 89.98 mW
+     - 90.22 mW
+   * - drop VDD / VSS, sign-off
+     - 0.757% / 0.785%
+     - 0.761% / 0.787%
+   * - worst place, sign-off
+     - ``clkbuf_leaf_94_clk`` (11.016, 66.42)
+     - the same
+   * - drop VDD / VSS, layout tool
+     - 1.895% / 1.584%
+     - 1.896% / 1.585%
+
+Power agrees within 0.2%. The drop does not: the sign-off reads it at the
+cells, where the layout tool's worst cell is 9.33 mV (1.33%), and the layout
+tool's worst point is at the register files' supply pins under the band. Which
+of the two is nearer the truth for the register files' own supply is not
+settled here, so the layout tool's figure stays listed in ``signoff/pending``
+as ``slice_power_drop``.
