@@ -181,6 +181,12 @@ constant and equal ``SLICE_LAT``, and a norm beat must follow its
 matched-filter beat by one cycle. The bench prints ``FIGURE slice_latency``
 and counts the pass pairs that ran exactly S apart, by kind.
 
+The bench drives the pins 1 ps after each sampling edge. Verilator runs a
+task's nonblocking writes as blocking ones, and with writes at the edge itself
+the flops of a routed netlist that read a pin directly took the next command
+at that edge, so every sign-off run of the routed slice failed (run
+``slice_gatesim_race``).
+
 The reset run lowers ``rst_n`` in the middle of the traffic. The monitor
 follows the reset rule of the specification (section "Slice interface and
 commands"): when it first samples ``rst_n`` low at edge E, it drops every
