@@ -409,3 +409,4 @@ signoff:
 	flow/signoff_steps.sh "$(SIGNOFF_LAYOUTS)" "$(SIGNOFF_SLICE_RUNS)" "$(SIGNOFF_TOP_RUNS)" "$(SIGNOFF_CHECKS)"
 include flow/power.mk
 
+include flow/handoff.mk
