@@ -766,10 +766,11 @@ the DEF has no placed copy or no routed net; only the first was tried.
 Continuous integration
 ----------------------
 
-``.ci/run`` checks for the commands that CI needs and runs ``make ci``. Each
-step stops the run on a failure and prints its time. From an empty build on a
-clean clone of commit ce8eb6c, with two sign-off runs beside it on the same
-machine, the run took 30 minutes:
+``.ci/run`` installs ``make`` and ``tcl`` from Debian's packages where they are
+missing, checks for the other commands that CI needs and runs ``make ci``. Each
+step stops the run on a failure and prints its time. From an empty build and
+an empty HOME on a clean clone of commit 3f99b7e, with the whole sign-off run
+of that day beside it on the same machine, the run took 46 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -779,54 +780,55 @@ machine, the run took 30 minutes:
    * - unit tests (``python3 -m pytest -q tests``)
      - 3 s
    * - slice function (lock, design, bench, coverage, mutants)
-     - 111 s
+     - 97 s
    * - top function (the same)
-     - 430 s
+     - 476 s
    * - slice flow, synthesis to the final stage
-     - 119 s
+     - 132 s
    * - slice flow check and floorplan check
-     - 8 s
+     - 7 s
    * - slice early sign-off on ``7_place.def``
-     - 101 s
+     - 336 s
    * - slice equivalence
-     - 22 s
+     - 92 s
    * - slice scan shift
-     - 4 s
+     - 14 s
    * - slice gate-level bench (``make slice-gatesim``)
-     - 8 s
+     - 23 s
    * - slice views
-     - 20 s
+     - 83 s
    * - top flow, synthesis to the final stage and the merged GDS
-     - 400 s
+     - 731 s
    * - top floorplan check
-     - 5 s
+     - 6 s
    * - top early sign-off on ``7_place.def``
-     - 148 s
+     - 204 s
    * - top flow check
-     - 5 s
+     - 6 s
    * - top equivalence
-     - 41 s
+     - 52 s
    * - top scan shift
-     - 19 s
+     - 17 s
    * - slice clock tree
-     - 10 s
+     - 12 s
    * - cells and SLVT share
-     - 10 s
+     - 12 s
    * - ECO layout (patched RTL, synthesis, edit, final stage)
-     - 68 s
+     - 82 s
    * - ECO frozen check
-     - 11 s
+     - 16 s
    * - ECO equivalence
-     - 25 s
+     - 28 s
    * - top around the ECO slice (ECO views, relink, ECO rounds, final stage)
-     - 151 s
+     - 141 s
    * - its equivalence
-     - 48 s
+     - 55 s
    * - its scan shift
-     - 21 s
+     - 18 s
 
-The top around the ECO slice came out the same in that clone as in the
-project's own build, to the byte in its final DEF.
+The top and the top around the ECO slice came out the same in that clone as
+in the clean clone of the sign-off run (commit 552d8ae), to the byte in their
+final DEFs.
 
 In that clone there is no locked copy beside the project, so its lock check
 said N/A; in CI the lock is compared.
