@@ -262,7 +262,7 @@ phase moves the sources, and the top's drop figure then no longer holds.
 ``make top-drop`` writes the points from the layout, and the drop must be
 judged again on them.
 
-The block draws 421.3 mW at TT on the bench's workload (``top_signoff_2``).
+The block draws 420.8 mW at TT on the bench's workload (``signoff_clean``).
 That analysis counts each slice at 90.1 mW, the figure of its own sign-off,
 because the slice's timing view carries no power. Each memory counts at
 3.0 mW (``signoff/cgd_top_common.toml``, ``signoff/cgd_top.limits.toml``).
@@ -479,28 +479,30 @@ share from its M6 pins to its cells, so the two add up.
    * - ``cgd_slice``
      - 1.0%
      - ``signoff/cgd_slice.limits.toml``
-     - 0.742%
-     - 0.732%
-     - ``slice_signoff_2``
+     - 0.757%
+     - 0.785%
+     - ``signoff_clean``
    * - ``cgd_top``
      - 2.0%
      - ``signoff/cgd_top.limits.toml``
      - 1.710%
      - 1.868%
-     - ``top_signoff_2``
+     - ``signoff_clean``
    * - sum
      - 3.0%
      -
-     - 2.45%
-     - 2.60%
+     - 2.47%
+     - 2.65%
      -
 
-* The slice's figure comes from ``build/cgd_slice/unscanned_control``, the
-  same flow with the 25 clock-gate control flops left unscanned, because the
-  sign-off command's power and drop items fail on the routed slice
-  (``signoff/pending``). It is an estimate for the frozen layout.
-* The ECO slice's drop was not measured. The top around the ECO slice reads
-  1.710% and 1.868% (``top_eco``).
+* Both figures are the sign-off's, on the routed layouts of run
+  ``signoff_clean``, at TT on the workload, and judged at the cells. The ECO
+  slice reads 0.761% and 0.787%, and the top around it 1.710% and
+  1.868%.
+* The layout tool's own analysis of the slice reads 1.90% on VDD at the
+  supply pins of the two register files that reach under the M6 band, where
+  only M5 carries their current (run ``slice_power_drop``). That reading is
+  listed in ``signoff/pending``.
 * The 3% starts at the bumps. What the package and the parent's supply lose
   ahead of them is outside it.
 
@@ -569,33 +571,30 @@ Note these points about the views:
 The ECO set keeps the frozen outline, 675 pins and six macros of the slice
 (``slice_eco``), and its abstract differs only in 536 obstruction shapes on
 M2 to M6 (``top_eco``). The top around it keeps the frozen top's outline,
-pins, pin order, logic, clock tree and placement, but for one repair buffer
-that was resized (``top_eco``). The ECO slice's setup slack at sign-off is
+pins, pin order, logic, clock tree and placement, with no cell changed
+(``signoff_clean``). The ECO slice's setup slack at sign-off is
 12.4 ps against the frozen slice's 26.1 ps (``slice_eco``).
 
 Open items
 ----------
 
-Nothing is signed off. The items below are those of ``signoff/pending`` and
-of the README's status, and the last one adds what the views leave open.
+Both slices are signed off (SIGNOFF PASS in run ``signoff_clean``). The items
+below are those of ``signoff/pending``, and the last one adds what the views
+leave open.
 
-* ``cgd_slice`` and the ECO slice are OPEN on ``gatesim``, ``power`` and
-  ``ir``. The sign-off command's own simulation fails every run on the routed
-  netlist, while ``make slice-gatesim`` and ``make eco-gatesim`` pass all six
-  runs on the same netlists. Power and drop on the exact slice layouts are not
-  measured by sign-off.
-* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` and
-  ``levels``. The drc markers (32 of ``M4.S.2`` and 100 of ``M4.W.3``) stand
-  at the pins of the register file ``u_fwd_ram.g_macro[0]`` inside
-  ``u_slice1``, at x = 128.08 to 128.22 um and y = 132.78 to 138.11 um, where
-  the top's sign-off does not draw the black box's pins. The slice's own drc
-  passed at the pin edges of three of its six register files. ``levels`` stays
-  open while the slices' runs are.
-* The top's ``clk`` skew is 33.3 ps at SS against the 30 ps limit (28.0 ps at
-  FF), after three attempts (``top_clock_skew``). Every slice's registers lie
-  within 20 ps of the top's.
-* The cells as placed are 373,239, 18.5% over the planned 315,000
-  (``make cells-check``, commit 4f90220).
+* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone. The
+  markers (32 of ``M4.S.2`` and 100 of ``M4.W.3``) stand at the pins of the
+  register file ``u_fwd_ram.g_macro[0]`` inside ``u_slice1``, at x = 128.08 to
+  128.22 um and y = 132.78 to 138.11 um, where the top's sign-off does not draw
+  the black box's pins. The slices' own drc reached that spot and the pin
+  edges of all six register files, and passed (run ``drc_cover``).
+* The top's ``clk`` skew is 36.8 ps at SS against the 30 ps limit (27.4 ps at
+  FF), after four attempts (``top_clock_skew``, ``top_clock_skew_4``). Every
+  slice's registers lie within 20 ps of the top's.
+* The layout tool's own drop reading of the slice, 1.90%, against the
+  sign-off's 0.785% (see "Supply drop between the levels").
+* The top's hold slack at FF is +1.1 ps, into the write data of
+  ``u_cg.u_mem_r``, a memory with a typical view only.
 * For the chip itself, the memories have no layout, the top has no abstract
   or timing model, the SDC files need the sign-off machine's
   ``at_mean_arrival``, and the drop holds only for the modelled bump array.

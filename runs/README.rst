@@ -307,6 +307,42 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router; 132 deck markers at a slice's register-file pins
      - 16,713 (cells)
      - 123,211
+   * - `top_clock_skew_4 <top_clock_skew_4.rst>`_, divider's clock gates copied
+     - extracted after the final stage
+     - 15.1
+     - 0
+     - 9.8
+     -
+     - 0 router
+     -
+     - 120,706
+   * - `top_hold_repair <top_hold_repair.rst>`_, run D
+     - extracted after the final stage
+     - 15.4
+     - 0
+     - 3.4
+     -
+     - 0 router
+     -
+     - 115,219
+   * - `signoff_clean <signoff_clean.rst>`_, slice
+     - sign-off, both modes, clean clone
+     - 26.1
+     - 0
+     - 9.1
+     -
+     - 0 router, 0 deck markers
+     - 9,106 (cells)
+     - 62,509
+   * - `signoff_clean <signoff_clean.rst>`_, top
+     - sign-off, both modes, clean clone
+     - 20.9
+     - 0
+     - 1.1
+     -
+     - 0 router; 132 deck markers at a slice's register-file pins
+     - 16,062 (cells)
+     - 115,219
 
 The placed slice of the last run:
 
