@@ -595,6 +595,9 @@ leave open.
   sign-off's 0.785% (see "Supply drop between the levels").
 * The top's hold slack at FF is +1.1 ps, into the write data of
   ``u_cg.u_mem_r``, a memory with a typical view only.
+* Timed from the hand-off's own netlist, SPEF and written SDC, the top
+  reads +2.0 ps of setup at SS in ``func``, against the sign-off's +20.9 ps
+  (run ``handoff``). The cause of the gap is not found.
 * For the chip itself, the memories have no layout, the top has no abstract
   or timing model, the SDC files need the sign-off machine's
   ``at_mean_arrival``, and the drop holds only for the modelled bump array.

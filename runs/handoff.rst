@@ -333,11 +333,57 @@ results.
    * - ``handoff-manifest``
      - 4.9
 
+In the sign-off run's clone
+---------------------------
+
+``make handoff`` ran once more in the clone of run ``signoff_clean`` after
+that run had ended, on commit 9b3c86c, whose changes since 552d8ae left every
+layout stage's inputs as they were, so no stage was redone (4 minutes in all,
+exit 0). Every view was written from the signed-off layouts, and the manifest
+names their runs and verdicts:
+
+.. code-block:: text
+
+   READBACK ABSTRACT PASS
+   ABSTRACT FAIL: 2 faults in build/handoff/spoiled/cgd_slice.lef
+   READBACK GDS PASS: build/handoff/frozen/cgd_top/cgd_top.gds
+   READBACK GDS PASS: build/handoff/eco/cgd_top/cgd_top.gds
+   READBACK NETLIST cgd_top.v: 318004 instances, 125517 nets, 4 of cgd_slice (u_slice0 u_slice1 u_slice2 u_slice3)
+   READBACK TIMING func: setup 2.0 ps at SS, hold 3.4 ps at FF
+   READBACK TOP PASS
+   MANIFEST build/handoff/manifest.rst: 43 views, 72 figures, 10 read-back logs, commit 9b3c86cf5ee6
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off run
+     - verdict in the manifest
+   * - frozen ``cgd_slice``
+     - ``build/signoff_slice``
+     - PASS
+   * - frozen ``cgd_top``
+     - ``build/signoff_top``
+     - OPEN
+   * - ECO ``cgd_slice``
+     - ``build/signoff_slice_eco``
+     - PASS
+   * - ECO ``cgd_top``
+     - ``build/signoff_top_eco``
+     - OPEN
+
+The top's read-back in ``func`` gives +2.0 ps of setup at SS, at
+``u_cg.u_diag.u_div.norm_den[15]``, where the sign-off's ``func`` run gives
++20.9 ps. The read-back times the hand-off's own SPEF (the layout tool's
+extraction) with the written mode SDC, and the sign-off its own extraction
+with the mode file. The cause of the 19 ps gap was not found, so a chip team
+timing the top from these views should expect the lower figure until it is.
+
 Not checked
 -----------
 
-* No DRC, LVS or antenna check of the hand-off GDS. The sign-off runs make
-  those, and none has run on the rebuilt tops.
+* No DRC, LVS or antenna check of the hand-off GDS files themselves. The
+  sign-off runs of ``signoff_clean`` made them on the same layouts.
 * The SPEF was not compared with the sign-off run's parasitics of the same
   layout. The three corners carry the same parasitics, as the kit's rules give
   one model.
