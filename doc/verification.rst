@@ -763,6 +763,32 @@ the build when the block is missing from either abstract (seen with an empty
 file as the old abstract), when the two abstracts differ in size, and when
 the DEF has no placed copy or no routed net; only the first was tried.
 
+Release 1.0
+-----------
+
+Release 1.0 rests on run ``signoff_clean``: one ``make signoff`` from a clean
+clone of commit 552d8ae, 114 minutes. What it ran:
+
+* every level from RTL to GDS, the ECO included, and the sign-off command's
+  whole run on ``cgd_slice``, ``cgd_slice_eco``, ``cgd_top`` and
+  ``cgd_top_eco`` (PASS, PASS, OPEN on drc, OPEN on drc);
+* the project's flow, floorplan, equivalence, scan-shift and gate-level checks
+  of every level, the clock-tree checks, flat timing of both hierarchies in
+  both modes, the cell count, the ECO's frozen-layout check and the layout
+  tool's power and drop reading of both slices.
+
+After it, ``make handoff`` ran in the same clone (run ``handoff``) and CI ran
+on a clean clone of the release's documents.
+
+What was not run for the release: the sign-off command with another seed
+than its default draw (the drc runs of run ``drc_cover`` were made on the
+project's own build, whose slice and ECO slice DEFs are the same to the byte
+as those of the release), a DRC or LVS of
+the hand-off files themselves, and the four-state reset simulation, which
+last ran with the benches' own results above. Two of the project's checks
+fail there and are listed in ``signoff/pending``: the top's clock skew at SS
+and the layout tool's drop reading of the slices.
+
 Continuous integration
 ----------------------
 
