@@ -783,9 +783,10 @@ on a clean clone of the release's documents.
 What was not run for the release: the sign-off command with another seed
 than its default draw (the drc runs of run ``drc_cover`` were made on the
 project's own build, whose slice and ECO slice DEFs are the same to the byte
-as those of the release), a DRC or LVS of
-the hand-off files themselves, and the four-state reset simulation, which
-last ran with the benches' own results above. Two of the project's checks
+as those of the release), and a DRC or LVS of
+the hand-off files themselves. The four-state reset simulation is not part of
+``make signoff``; ``tb/run.sh xprop`` passed on commit 9b3c86c, whose RTL is the
+release's. Two of the project's checks
 fail there and are listed in ``signoff/pending``: the top's clock skew at SS
 and the layout tool's drop reading of the slices.
 
