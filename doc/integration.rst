@@ -597,7 +597,11 @@ leave open.
   ``u_cg.u_mem_r``, a memory with a typical view only.
 * Timed from the hand-off's own netlist, SPEF and written SDC, the top
   reads +2.0 ps of setup at SS in ``func``, against the sign-off's +20.9 ps
-  (run ``handoff``). The cause of the gap is not found.
+  (run ``handoff``). The hand-off SPEF, from the layout tool's extraction,
+  holds about 8% more wire capacitance than the sign-off's, and the layout
+  tool's timer takes slower arcs under the scan_en case analysis (run
+  ``handoff_timing_gap``). A parent timing the top should take the SPEF from
+  its own extraction.
 * For the chip itself, the memories have no layout, the top has no abstract
   or timing model, the SDC files need the sign-off machine's
   ``at_mean_arrival``, and the drop holds only for the modelled bump array.

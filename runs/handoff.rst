@@ -376,8 +376,10 @@ The top's read-back in ``func`` gives +2.0 ps of setup at SS, at
 ``u_cg.u_diag.u_div.norm_den[15]``, where the sign-off's ``func`` run gives
 +20.9 ps. The read-back times the hand-off's own SPEF (the layout tool's
 extraction) with the written mode SDC, and the sign-off its own extraction
-with the mode file. The cause of the 19 ps gap was not found, so a chip team
-timing the top from these views should expect the lower figure until it is.
+with the mode file. Run ``handoff_timing_gap`` traces the 19 ps to the layout
+tool's extraction (about 8% more wire capacitance, 11 ps on that path) and to
+slower arcs that the layout tool's timer takes under the scan_en case
+analysis.
 
 Not checked
 -----------
