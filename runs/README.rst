@@ -344,6 +344,18 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 16,062 (cells)
      - 115,219
 
+Records that decided something without a layout of their own:
+
+* `slice_gatesim_race <slice_gatesim_race.rst>`_: why the sign-off's
+  gate-level run of the routed slice failed (a race in the bench).
+* `slice_power_drop <slice_power_drop.rst>`_: the slices' power and drop by
+  the layout tool, beside the sign-off's.
+* `drc_cover <drc_cover.rst>`_: drc at the register files' pins, at the top
+  and over six draws of the slices' windows.
+* `handoff <handoff.rst>`_ and `handoff_timing_gap <handoff_timing_gap.rst>`_:
+  the hand-off views, their read-backs, and the top's setup gap between them
+  and the sign-off.
+
 The placed slice of the last run:
 
 .. image:: cgd_slice_placed.png
