@@ -1,5 +1,5 @@
 Sign-off from a clean clone (run ``signoff_clean``)
-==================================================
+===================================================
 
 One ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit
 552d8ae, with an empty build folder, rebuilt every level from its RTL, the ECO
