@@ -61,7 +61,7 @@ Steps
 Before and after
 ----------------
 
-Each class of the closure milestone, from the last whole runs before it
+Each class of closure work, from the last whole runs before it
 (``slice_signoff_2`` again on 3da2211, ``slice_eco``, ``top_signoff_2``,
 ``top_eco``) to this run.
 
