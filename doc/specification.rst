@@ -1029,9 +1029,12 @@ two end caps a row and one tap every 25 um, and U is 62%.
 
 The macro channels lie inside this width and count as core area.
 
-The M6 band is the middle third of the height, from 55.08 to 110.16 um. A
-routing obstruction on M6 covers it over the full width, and no supply strap
-of the slice is on M6 there.
+The M6 band is the middle third of the height, from 55.08 to 110.16 um. It is
+kept for the top's buses. Routing obstructions on M6 cover it over the full
+width, so that no signal of the slice uses M6 there, and its only M6 shapes
+are three pairs of supply straps (see "Power grid" below). The obstruction
+stands in pieces between those straps, a wide strap's spacing (0.072 um)
+clear of them.
 
 Macros
 ~~~~~~
@@ -1129,39 +1132,125 @@ Power grid
      - 0.288 um pairs at 5.4 um, 10 pairs ending at 54.58 um and pairs from
        110.66 um upward
      - outside the band
+   * - M6 in the band
+     - three 0.288 um pairs 18.9 um apart, centred on the band's middle
+       (82.62 um): 63.240 to 63.912, 82.140 to 82.812 and 101.040 to
+       101.712 um
+     - across the band
    * - M4 of the macros
      - their own supply pins, joined to the crossing M5 straps
      - macros
 
-The supply pins are the M6 straps. Inside the band the current reaches the
-cells only along M5, from the last M6 strap below the band to the first above
-it, 56.08 um apart. With a power density J at the supply V, a net's straps
-every p = 2.7 um, M5 at 0.463 ohm per square and straps of width w, the drop
-at the middle of the band is
+The supply pins are the M6 straps, the three pairs in the band included.
+
+Drop in the band
+^^^^^^^^^^^^^^^^
+
+Release 1.0 had no M6 in the band, and the current reached the cells there
+only along M5, from the last M6 strap below the band to the first above it,
+56.08 um apart. The first plan derived the drop from a uniform power density J
+at the supply V, with a net's M5 straps every p = 2.7 um, M5 at 0.463 ohm per
+square and straps of width w:
 
 .. math::
 
    \Delta V = \frac{J}{V} \cdot p \cdot \frac{0.463}{w} \cdot \frac{L^2}{2},
    \qquad L = 28.0\ \mathrm{um}
 
-At the plan's 1.6 W/mm² and 0.7 V this is 5.2 mV (0.74%) with w = 0.216 um,
-against the slice's share of 1.0% of the static drop. The stock straps
-(0.12 um, one set at 5.4 um) would drop 18.3 mV. The router requires every M5
-shape to be one rectangle, so a strap cannot widen inside the band alone, and
-the wider straps run over the whole height.
+At 1.6 W/mm², 0.7 V and w = 0.408 um this gives 2.8 mV (0.39%). It misses the
+cause, because the power is not uniform. Two register files,
+``u_herm_ram.g_macro[1]`` (34.704 to 68.304 um) and ``u_fwd_ram.g_macro[1]``
+(96.960 to 130.560 um), reach 13.7 um into the band, and each draws 9.76 mW at
+TT in the workload (layout tool's analysis, run ``slice_power_drop``: its
+Liberty power plus the limits' 2.0 mW).
+
+A register file's supply pins are M4 stripes across its whole 8.36 um width,
+one every 0.768 um over its 33.6 um height (44 on VDD, 45 on VSS), so its
+current enters the grid evenly along its height:
+i = 9.76 mW / 0.7 V / 33.6 um = 0.415 mA per um on each rail. The M5 straps
+over it, three a net in its 8.36 um, give r = 0.463 / 0.408 / 3 = 0.378 ohm
+per um of height. The 13.7 um in the band are fed from the M6 pair at the
+band's edge alone, which is a line fed at one end:
+
+.. math::
+
+   \Delta V = i \cdot r \cdot \frac{L^2}{2} = 0.415\ \mathrm{mA/um} \cdot
+   0.378\ \Omega\mathrm{/um} \cdot \frac{13.7^2}{2}\ \mathrm{um^2} = 14.7\ \mathrm{mV}
+
+that is 2.1% before the band's own cells are counted. The layout tool read
+13.3 mV (1.90%) on VDD and 11.1 mV (1.58%) on VSS at these pins (run
+``slice_power_drop``), a little under the line, since the M4 pins and the rails
+also carry current sideways to the straps beside the macro. The two files,
+19.5 mW between them, and not the average density, set the slice's drop.
+
+Three ways of mending it were weighed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - way
+     - drop at the register files
+     - cost
+   * - M6 pairs across the band, at 18.9 um
+     - about 1.7 mV (0.24%), below
+     - 36 of the band's 860 M6 tracks; short M7 pieces at the top to feed
+       the new pins
+   * - register files moved clear of the band
+     - under 1 mV, all under M6 at 5.4 um
+     - a third column of macros (two files, 8.36 um each, and a 16.5 um
+       channel) in the lanes' half of the slice; the band's cells still on
+       M5 alone; placement and timing closed again
+   * - straps that the top draws in its own band
+     - none at the slice's sign-off
+     - the slice has no supply pin there for the top to land on; the top's
+       M6 would need the slice's M5 as pins, and the slice alone would still
+       be unfed in the band
+
+* M6 pairs across the band. A pair at height y feeds the file's in-band part
+  from both ends over :math:`L_1` (from the pair at the band's edge to y) and
+  leaves :math:`L_2` beyond y to the file's end. The drop is the larger of
+  :math:`i r L_1^2 / 8` and :math:`i r L_2^2 / 2`, least at
+  :math:`L_1 = 2 L_2`: :math:`L_2` = 4.6 um and 1.6 mV. Pairs 18.9 um apart,
+  centred on the band's middle, stand at 63.6, 82.5 and 101.4 um
+  (:math:`L_1` = 9.3 um, :math:`L_2` = 4.4 um: 1.7 and 1.5 mV), and no M5
+  run in the band is longer than 18.9 um, against 56.08 before, which brings
+  the uniform formula to 0.3 mV for the cells between them. Each pair is
+  0.672 um with a wide strap's spacing of 0.072 um on either side, so it
+  closes 12 M6 tracks; three close 36 of 860. The global route counted about
+  770 usable tracks at its 5% on M6, so about 734 remain for the 673 wires
+  over each inner slice (92%). The top's global route must show that they
+  fit; see "Power grid" of the top for how the top feeds these pins.
+* Register files moved clear of the band. Outside the band there are 53.5 um
+  of height at each end, less than two stacked files (67.2 um), so the two
+  files need a third column. That column takes about 2 x 8.36 x 33.6 um of
+  the lanes' side, lengthens the forward and Hermitian read paths, changes a
+  placement and timing that are closed, and leaves the band's cells fed along
+  M5 alone.
+* Straps that the top brings into its own band. The slice's abstract closes
+  M1 to M5 over the slice, and its only supply pins are on M6; the top has
+  nothing in the band to land on unless the slice makes its M5 straps pins,
+  which the slice's own sign-off and drop analysis would not feed. The tracks
+  taken are the same as for the slice's own pairs.
+
+The first way is chosen: it mends the cause where it lies, inside the slice,
+keeps the macros, the outline, the pins and the third of the height for the
+top's buses, and the slice's own analyses see the new pins. Only two of the
+pairs are needed for the files; the middle one halves the longest M5 run of
+the band's cells, for 12 tracks.
+
+The grid generator leaves out straps under a routing obstruction, so the
+band's obstruction is lifted while the grid is drawn and put back in pieces
+between the pairs.
 
 The bench's workload gives 90 mW at the typical corner, of which 59 mW is the
-register files' own power, and the drop then follows the band: under 1 mV
-outside it and about 7 mV on average at its middle with 0.216 um straps, 8.5 mV
-(1.2%) at worst. M5 carries most of it, so the straps take the width 0.408 um
-of the kit's M5 width table, which brings the formula's figure to 2.8 mV
-(0.39%) and the measured drop to 5.2 mV (0.74%). The straps take 36% of the M5
-tracks.
+register files' own power. The M5 straps take the width 0.408 um of the kit's
+M5 width table, 36% of the M5 tracks, because in release 1.0 M5 alone fed the
+band.
 
 Routing and clock
 ~~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M6, with M6 closed over the band by the obstruction; M1
+Signals route on M2 to M6, with M6 closed over the band by the obstructions; M1
 holds the cells' own pins and the rails. The clock routes on M4 to M6. The clock
 tree is built from the ``clk`` pin with BUFx4 to BUFx12 cells, with its wires
 estimated on M5 (19 ohm/um), and a skew limit of 30 ps.
@@ -1753,6 +1842,14 @@ needs a small value because the router counts whole tracks in each gcell of
 672 in the band at best, less than the wires that must cross it. At 5% the
 band holds about 770.
 
+Since release 1.1 each slice has three pairs of M6 supply straps across the
+band (see "Power grid" of the slice), which close 36 of the 860 tracks. The
+global route then counts 665 and 661 band nets over ``u_slice1`` and
+``u_slice2`` at their middle (77%). No gcell edge over an inner slice's band
+exceeds its adjusted capacity, except within 3 um of the slice's pin edge,
+where the pins' own wires climb, as in release 1.0; every edge over it still
+has free tracks (run ``slice_band_supply``).
+
 Centre strip
 ~~~~~~~~~~~~
 
@@ -1837,6 +1934,11 @@ Power grid
    * - M7 of the slices
      - 0.544 um pairs at 1.92 um
      - over each slice outside the band, on its M6 pins
+   * - M7 of the slices in the band
+     - pieces of every fourth of those pairs (7.68 um apart), each from a
+       slice's M6 pin in the band to the nearest M8 strap of its net, 2.0 to
+       4.6 um long
+     - over each slice, on its three pairs of M6 pins in the band
    * - M8, M9
      - 2.0 um pairs at 7.2 um, the widest straps the layers allow
      - whole die
@@ -1864,14 +1966,23 @@ when either moves.
 The static drop limit is 3% per rail, 1.0% in the slice and 2.0% at the top.
 The top's share is counted from the bumps to the slices' M6 pins and to the
 strip's cells. The memories are taken at 3.0 mW each in the analysis, and each
-slice at the 90.1 mW that its own sign-off measured. The slice's M6 pins stop
-at the band, so a slice's whole current enters through the straps above and
-below it. With the core's M7 alone over the slices and bumps at a 40 um pitch,
-sign-off read 6.1% (run ``top_routed``). With the slices' own M7 and the
-bumps at 25 um, the same analysis on the grid alone gave 1.7%, and sign-off
-1.59% on VDD and 1.75% on VSS. The slices' M7 stops at the band, where they
-have no pins: over the band's M6 wires its coupling put 46 pins over the slew
-limit (run ``top_tree_and_grid``).
+slice at the 90.1 mW that its own sign-off measured. In release 1.0 the
+slice's M6 pins stopped at the band, so a slice's whole current entered
+through the straps above and below it. With the core's M7 alone over the
+slices and bumps at a 40 um pitch, sign-off read 6.1% (run ``top_routed``).
+With the slices' own M7 and the bumps at 25 um, the same analysis on the grid
+alone gave 1.7%, and sign-off 1.59% on VDD and 1.75% on VSS. Over the band
+the slices' M7 ran across the band's M6 wires, and its coupling put 46 pins
+over the slew limit (run ``top_tree_and_grid``), so it was cut at the band.
+
+Since release 1.1 the slices have three pairs of M6 pins in the band. The
+top feeds them from M8 by short M7 pieces: on every fourth of the slices' M7
+pairs, one piece a pin reaches from the pin to the nearest M8 strap of the
+same net, whose vias it keeps. M8 lies across the whole die at 7.2 um, so no
+piece is longer than 4.6 um, and a band wire passes under M7 only near the
+three pairs, at a quarter of the former density. The slice's drop and the
+top's add per rail, and their sum must stay within 3%, by sign-off and also
+with the slice's share from the layout tool's own analysis.
 
 The lower grid carries most of the drop. Fed along every M9 strap instead of
 at the bumps, the first grid (M5 of 0.12 um at 5.4 um) dropped 3.7% at SS, and
