@@ -39,6 +39,14 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
   -offset $below_offset -number_of_straps $below
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset $above_offset
+# M6 STRAPS IN THE BAND
+# Pairs across the band at a wide pitch, centred on its middle, so that the register
+# files that reach into it and the cells there are fed from M6 within a few um and
+# the top keeps most of the band's tracks for its buses.
+set band_middle [expr {($band_low + $band_high) / 2}]
+set band_first [expr {$band_middle - ($band_m6_sets - 1) / 2.0 * $band_m6_pitch - $m6_set / 2 - $core_y0}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $band_m6_pitch \
+  -offset $band_first -number_of_straps $band_m6_sets
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -48,9 +56,51 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# The grid generator leaves out every strap under a routing obstruction, so the
+# band's obstruction, which keeps the slice's own signals off M6, is lifted while
+# the grid is drawn, and put back in pieces between the straps in the band, a
+# wide strap's spacing clear of them, since the router counts a strap that touches it.
+set band_obstructions {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne $band_layer} continue
+  lappend band_obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $band_obstructions] != 1} {
+  error "GRID expected one obstruction on $band_layer, found [llength $band_obstructions]"
+}
 pdngen
+set band_straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $band_layer} continue
+      lappend band_straps [list [$box yMin] [$box yMax]]
+    }
+  }
+}
+lassign [lindex $band_obstructions 0] obstruction_x0 obstruction_y0 obstruction_x1 obstruction_y1
+set band_spacing [[$tech findLayer $band_layer] getSpacing [expr {round($m6_width * $dbu)}]]
+set from $obstruction_y0
+set pieces 0
+foreach strap [lsort -integer -index 0 $band_straps] {
+  lassign $strap y0 y1
+  if {$y1 <= $obstruction_y0 || $y0 >= $obstruction_y1} continue
+  if {$y0 - $band_spacing > $from} {
+    odb::dbObstruction_create $block [$tech findLayer $band_layer] $obstruction_x0 $from $obstruction_x1 [expr {$y0 - $band_spacing}]
+    incr pieces
+  }
+  set from [expr {max($from, $y1 + $band_spacing)}]
+}
+odb::dbObstruction_create $block [$tech findLayer $band_layer] $obstruction_x0 $from $obstruction_x1 $obstruction_y1
+incr pieces
+puts "BAND obstruction in $pieces pieces between the straps"
 
 puts [format "GRID M6 sets: %d below the band to %.3f um, from %.3f um above it" \
   $below [expr {$core_y0 + $below_offset + ($below - 1) * $m6_pitch + $m6_set}] [expr {$core_y0 + $above_offset}]]
+puts [format "GRID M6 sets in the band: %d at %.2f um pitch, from %.3f to %.3f um" \
+  $band_m6_sets $band_m6_pitch [expr {$core_y0 + $band_first}] \
+  [expr {$core_y0 + $band_first + ($band_m6_sets - 1) * $band_m6_pitch + $m6_set}]]
 
 save_stage 3_pdn

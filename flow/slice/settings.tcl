@@ -43,6 +43,8 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_band_gap 0.5                    ;# from an M6 strap to the band
+set band_m6_sets 3                      ;# pairs across the band, for the register files in it
+set band_m6_pitch 18.9                 ;# between them, centred on the band's middle
 
 # ROUTING
 set signal_layers M2-M6
