@@ -37,30 +37,38 @@ power_drop_judge = awk -v limit="$(DROP_LIMIT_PCT)" ' \
     if (over != "") { print "POWER DROP FAILED: over " limit "% on" over; exit 1 } \
     print "POWER DROP PASSED: total " total " mW, VDD " percent["VDD"] "% and VSS " percent["VSS"] "% within " limit "%" }' $(1)
 
-# $(call power_drop,TARGET,LAYOUT_DIR,DESIGN_JSON,SIGNOFF_CONFIG,SOURCE_DIR)
+# $(call power_drop,TARGET,LAYOUT_DIR,DESIGN_JSON,SIGNOFF_CONFIG,SOURCE_DIR,STAGE)
 # SOURCE_DIR holds the package and the bench, the project's root or the ECO's copy.
+# STAGE is the layout read: 11_final, with wires extracted from the routed layout, or
+# an earlier stage, whose netlist is written from its database and whose wires are
+# estimated from the placement, with the clock ideal before the tree; that reading
+# judges a grid before detailed routing.
 define power_drop
 .PHONY: $(1)
 $(1): private THREADS = $(POWER_THREADS)
-$(1): $(2)/11_final.odb
+$(1): $(2)/$(6).odb
 	@test -n "$$(call power_run,$(3))" -a -n "$$(call power_macro_mw,$(3))" \
 	  || { echo "no workload in $(3) or no register file power in $(POWER_LIMITS)"; exit 1; }
 	@$$(call power_settings_check,$(4))
-	mkdir -p $(2)/power_drop
-	$$(call cell_models,$(2)/power_drop/cells.v,$$(call level_libs,slice))
-	$(PYTHON) flow/equiv/netlist_copy.py $(2)/11_final.v $(2)/power_drop/netlist.v
-	printf '%s\n' $(5)rtl/cgd_pkg.sv $(2)/power_drop/netlist.v $(2)/power_drop/cells.v $(5)tb/cells/ICGx1_ASAP7_75t_L.sv \
-	  $(5)tb/macros/fakeregfile_128x64.sv $(5)tb/cgd_slice_tb.sv > $(2)/power_drop/final.f
-	rm -f $(2)/power_drop/workload.vcd
-	$$(call record_activity,$(2)/power_drop/final.f,cgd_slice_tb,$(2)/power_drop/workload.vcd,$$(call power_run,$(3)) +period_ns=$$(call power_period,$(3))) \
-	  > $(2)/power_drop/workload.log 2>&1 || { grep -h "ERROR\|BENCH" $(2)/power_drop/workload.log | head -5; exit 1; }
-	@grep -h "^test\|BENCH" $(2)/power_drop/workload.log
-	$$(call place_and_route,slice,$(2)/power_drop,power_drop,slice/power_drop,$(POWER_SDC),IN_DB=$(2)/11_final.odb \
-	  SPEF=$(2)/power_drop/TT.spef ACTIVITY=$(2)/power_drop/workload.vcd SCOPE=$(POWER_SCOPE) \
+	mkdir -p $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))
+	$$(call cell_models,$(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/cells.v,$$(call level_libs,slice))
+	$(if $(filter-out 11_final,$(6)),$$(call place_and_route,slice,$(2)/power_drop_$(6),netlist,slice/stage_netlist,$(POWER_SDC),IN_DB=$(2)/$(6).odb NETLIST_OUT=$(2)/power_drop_$(6)/$(6).v))
+	$(PYTHON) flow/equiv/netlist_copy.py $(if $(filter-out 11_final,$(6)),$(2)/power_drop_$(6)/$(6).v,$(2)/11_final.v) $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/netlist.v
+	printf '%s\n' $(5)rtl/cgd_pkg.sv $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/netlist.v $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/cells.v $(5)tb/cells/ICGx1_ASAP7_75t_L.sv \
+	  $(5)tb/macros/fakeregfile_128x64.sv $(5)tb/cgd_slice_tb.sv > $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/final.f
+	rm -f $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/workload.vcd
+	$$(call record_activity,$(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/final.f,cgd_slice_tb,$(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/workload.vcd,$$(call power_run,$(3)) +period_ns=$$(call power_period,$(3))) \
+	  > $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/workload.log 2>&1 || { grep -h "ERROR\|BENCH" $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/workload.log | head -5; exit 1; }
+	@grep -h "^test\|BENCH" $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/workload.log
+	$$(call place_and_route,slice,$(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6)),power_drop,slice/power_drop,$(POWER_SDC),IN_DB=$(2)/$(6).odb \
+	  $(if $(filter-out 11_final,$(6)),PARASITICS=placement,SPEF=$(2)/power_drop/TT.spef) $(if $(filter 7_place,$(6)),CLOCK=ideal) ACTIVITY=$(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/workload.vcd SCOPE=$(POWER_SCOPE) \
 	  MIN_DUMPED_PCT=$(MIN_DUMPED_PCT) MACRO_MW=$$(call power_macro_mw,$(3)))
-	@grep -h "^ACTIVITY\|^POWER\|^SOURCES\|^DROP" $(2)/power_drop/power_drop.log
-	@$$(call power_drop_judge,$(2)/power_drop/power_drop.log)
+	@grep -h "^ACTIVITY\|^PARASITICS\|^POWER\|^SOURCES\|^DROP" $(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/power_drop.log
+	@$$(call power_drop_judge,$(2)/power_drop$(if $(filter-out 11_final,$(6)),_$(6))/power_drop.log)
 endef
 
-$(eval $(call power_drop,slice-power-drop,$(SLICE),designs/cgd_slice.json,signoff/cgd_slice.toml,))
-$(eval $(call power_drop,eco-power-drop,$(ECO),designs/cgd_slice_eco.json,signoff/cgd_slice_eco.toml,$(ECO)/))
+$(eval $(call power_drop,slice-power-drop,$(SLICE),designs/cgd_slice.json,signoff/cgd_slice.toml,,11_final))
+$(eval $(call power_drop,eco-power-drop,$(ECO),designs/cgd_slice_eco.json,signoff/cgd_slice_eco.toml,$(ECO)/,11_final))
+# The same reading of the slice at placement and at global route.
+$(eval $(call power_drop,slice-power-drop-place,$(SLICE),designs/cgd_slice.json,signoff/cgd_slice.toml,,7_place))
+$(eval $(call power_drop,slice-power-drop-groute,$(SLICE),designs/cgd_slice.json,signoff/cgd_slice.toml,,9_global_route))

@@ -14,19 +14,36 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS
-set clock_tree_built 1
+# A layout before the clock tree has its clock ideal, with the constraints'
+# transition, since the unbuffered clock net's slew would swamp the flops' power.
+set clock_tree_built [expr {!([info exists ::env(CLOCK)] && $::env(CLOCK) eq "ideal")}]
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "CLOCK ideal, before the tree"
+}
 
 # PARASITICS
 # The kit has one set of extraction rules, which serves TT too. A SPEF older than
-# the database is extracted again.
-set spef $::env(SPEF)
-if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(IN_DB)]} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  write_spef $spef
+# the database is extracted again. A layout before detailed routing has its wires
+# estimated from the placement, with the layer values that the flow set.
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(IN_DB)]} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    write_spef $spef
+  }
+  read_spef $spef
+  puts "PARASITICS extracted, $spef"
+} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "PARASITICS estimated from the placement"
+} else {
+  error "PARASITICS neither SPEF nor PARASITICS=placement given"
 }
-read_spef $spef
 
 # ACTIVITY
 # Pins of the clock network take the clock's own activity whatever the dump says.
