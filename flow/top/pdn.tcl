@@ -108,11 +108,14 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 puts [format "GRID M6 cut back to %.3f .. %.3f um: %d straps, %d vias removed" \
   [expr {$keep_x0 / double($dbu)}] [expr {$keep_x1 / double($dbu)}] $trimmed $dropped]
 
-# M7 OF THE SLICES OFF THE BAND
-# The slices' M6 pins stop at the band, so their M7 there feeds nothing, and over
-# the band's wires it added so much coupling that 46 pins on the outer slices'
-# band wires went over the slew limit. Each such strap keeps its two ends, on
-# the pins, and the vias that stood on the removed middle go with it.
+# M7 OF THE SLICES OVER THE BAND
+# Over the band the slices' M7 would lie across the band's wires, and when it ran
+# over the whole band it added so much coupling that 46 pins on the outer slices'
+# band wires went over the slew limit. Each such strap therefore keeps its two ends,
+# outside the band, and inside the band only short pieces on every
+# band_m7_step-th pair: each reaches from a slice's M6 pin in the band to the
+# nearest M8 strap of the same net, which feeds it. Vias elsewhere on the removed
+# middle go with it.
 set slice_boxes [lmap name $slice_instances { [$block findInst $name] getBBox }]
 set slice_box [lindex $slice_boxes 0]
 set band_y0 [expr {round([$slice_box yMin] + $band_low_share * [$slice_box getDY])}]
@@ -124,17 +127,97 @@ proc over_slices {box} {
   return 0
 }
 set m7 [$tech findLayer M7]
-set cut 0
+set m8 [$tech findLayer M8]
+
+# The slices' M6 pins in the band, and the M8 straps, by net, as y ranges.
+proc band_pins {net_name} {
+  global block m6 band_y0 band_y1 slice_instances
+  set ranges {}
+  # Every slice stands R0 or MY in one row, so a pin's height is the same in each.
+  set inst [$block findInst [lindex $slice_instances 0]]
+  if {[$inst getOrient] ni {R0 MY}} { error "GRID [$inst getName] stands [$inst getOrient]" }
+  set base [[$inst getBBox] yMin]
+  foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] ne $m6} continue
+      set y0 [expr {$base + [$shape yMin]}]
+      set y1 [expr {$base + [$shape yMax]}]
+      if {$y0 >= $band_y0 && $y1 <= $band_y1} { lappend ranges [list $y0 $y1] }
+    }
+  }
+  return [lsort -unique $ranges]
+}
+proc straps_of {net_name layer} {
+  global block
+  set ranges {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend ranges [list [$box yMin] [$box yMax]] }
+    }
+  }
+  return [lsort -unique $ranges]
+}
+set windows {}
+foreach net_name {VDD VSS} {
+  set m8_straps [straps_of $net_name $m8]
+  set pins [band_pins $net_name]
+  set reach {}
+  foreach pin $pins {
+    lassign $pin p0 p1
+    set best {}
+    foreach strap $m8_straps {
+      lassign $strap s0 s1
+      set gap [expr {max($s0 - $p1, $p0 - $s1, 0)}]
+      if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap [expr {min($p0, $s0)}] [expr {max($p1, $s1)}]] }
+    }
+    if {$best eq ""} { error "GRID no M8 strap of $net_name for the band pin at $p0" }
+    lappend reach [lrange $best 1 2]
+  }
+  dict set windows $net_name $reach
+  puts [format "GRID %s: %d slice pins in the band, M7 pieces %s um" $net_name [llength $pins] \
+    [join [lmap piece $reach { format "%.3f-%.3f" [expr {[lindex $piece 0] / double($dbu)}] [expr {[lindex $piece 1] / double($dbu)}] }] ", "]]
+}
+
+# Every band_m7_step-th strap of each net over each slice, counted from the west.
+set chosen {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach slice $slice_boxes {
+    set xs {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+        if {[$box xMin] >= [$slice xMin] && [$box xMax] <= [$slice xMax]} { lappend xs [$box xMin] }
+      }
+    }
+    set index 0
+    foreach x [lsort -integer -unique $xs] {
+      if {$index % $band_m7_step == 0} { dict set chosen [$net getName],$x 1 }
+      incr index
+    }
+  }
+}
+
+set cut 0
+set kept {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set name [$net getName]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m7 || ![over_slices $box]} continue
       if {[$box yMax] <= $band_y0 || [$box yMin] >= $band_y1} continue
+      set type [$box getWireShapeType]
       if {[$box yMin] < $band_y0} {
-        odb::dbSBox_create $swire $m7 [$box xMin] [$box yMin] [$box xMax] $band_y0 [$box getWireShapeType]
+        odb::dbSBox_create $swire $m7 [$box xMin] [$box yMin] [$box xMax] $band_y0 $type
       }
       if {[$box yMax] > $band_y1} {
-        odb::dbSBox_create $swire $m7 [$box xMin] $band_y1 [$box xMax] [$box yMax] [$box getWireShapeType]
+        odb::dbSBox_create $swire $m7 [$box xMin] $band_y1 [$box xMax] [$box yMax] $type
+      }
+      if {[dict exists $chosen $name,[$box xMin]]} {
+        foreach piece [dict get $windows $name] {
+          lassign $piece y0 y1
+          odb::dbSBox_create $swire $m7 [$box xMin] $y0 [$box xMax] $y1 $type
+          lappend kept [list $name [$box xMin] $y0 [$box xMax] $y1]
+        }
       }
       odb::dbSBox_destroy $box
       incr cut
@@ -143,6 +226,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 set dropped 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set name [$net getName]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] || ![over_slices $box]} continue
@@ -150,12 +234,23 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
       if {$via eq "NULL"} { set via [$box getBlockVia] }
       if {[$via getBottomLayer] ne $m7 && [$via getTopLayer] ne $m7} continue
       if {[$box yMax] <= $band_y0 || [$box yMin] >= $band_y1} continue
+      set inside 0
+      foreach piece $kept {
+        lassign $piece net_name x0 y0 x1 y1
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$net_name eq $name && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} continue
       odb::dbSBox_destroy $box
       incr dropped
     }
   }
 }
-puts [format "GRID M7 of the slices cut at the band, %.3f to %.3f um: %d straps, %d vias removed" \
-  [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}] $cut $dropped]
+puts [format "GRID M7 of the slices cut at the band, %.3f to %.3f um: %d straps, %d pieces kept, %d vias removed" \
+  [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}] $cut [llength $kept] $dropped]
 
 save_stage 3_pdn

@@ -98,6 +98,7 @@ set m7_offset 2.0
 set slice_m7_spacing 0.416             ;# the slices' own M7 over each slice, pairs at 1.92 um
 set slice_m7_pitch 1.92
 set slice_m7_offset 0.64
+set band_m7_step 4                      ;# every fourth of those pairs reaches the slices' M6 pins in the band
 set m8_width 2.0                       ;# the widest the layer allows
 set m8_spacing 1.6
 set m8_pitch 7.2
