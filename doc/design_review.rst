@@ -134,3 +134,99 @@ where that run has not been made yet, the column says so.
        same PRB; after a core reset each stream discards beats until its
        mark.
      - bench run ``core_reset`` with the senders continuing mid-PRB
+
+Release 1.1: the slice's supply across the M6 band
+--------------------------------------------------
+
+The changed plan (specification, "Floorplan and power of the slice" and the
+top's "Power grid") was reviewed once against the requirements and those
+sections alone, before the layout of release 1.1. Each finding below was
+fixed in the plan or answered there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The slice is 2,581 M6 tracks high, so a third is 860, the band's
+       size. The new pairs close 39 of them and leave the top 821 (31.8%),
+       against the third that the requirements reserve for its buses.
+     - serious
+     - The band is widened by 1.28 um (20 tracks) at each edge for the
+       slice's own wires and straps: 900 tracks, 860 of them free. The
+       signal pins keep their places in the middle third.
+     - ``make slice-check`` (straps and blockages over the widened band);
+       the top's band report, 860 free tracks of 900 over both inner slices
+       (run ``slice_band_supply``)
+   * - G2
+     - A wire's centre must stay 0.072 + 0.016 um from a 0.288 um strap, so
+       a pair closes 0.848 um, 13 tracks, not 12; three close 39, not 36.
+     - medium
+     - Figures corrected; the top's band report counts free tracks from the
+       pins' shapes with the wide spacing and a wire's half width.
+     - top global route's band report (run ``slice_band_supply``)
+   * - G3
+     - At the first global route with the pairs, 665 and 661 nets crossed
+       the inner slices' band, against 673 and 671 before: 8 and 10 outer
+       slice nets crossed on M6 outside the band, between the slice's own
+       M6 shapes, which the abstract leaves open.
+     - medium
+     - M6 over each slice outside the band is closed to the top's router;
+       the band report also counts the nets that cross outside it.
+     - 673 and 671 nets in the band, none outside (run
+       ``slice_band_supply``)
+   * - G4
+     - The top's M7 pieces stood every 7.68 um. Over a register file the
+       pin between two pieces carries about 0.45 mA per um; at M6's 0.38
+       ohm per square that drops 4.4 mV along the pin, which neither level's
+       analysis sees, since the slice takes its pins as ideal sources.
+     - medium
+     - Pieces on every M7 pair (1.92 um) within 36 um of each slice's macro
+       side, over its register files; that drop falls about 16 times, to
+       about 0.3 mV.
+     - top grid stage (672 pieces); sign-off ``ir`` of both tops
+   * - G5
+     - The drop figures are taken at TT and 0.7 V, not at the slow corner.
+     - none
+     - No change: the requirements give 3% per rail with no corner, and
+       the sign-off and the layout tool's analysis both take the workload's
+       power at TT, the method that release 1.0 used. Switching power falls
+       with the square of the supply, so the drop in percent changes little
+       at 0.63 V.
+     - sign-off ``power`` and ``ir``; ``make slice-power-drop``
+   * - G6
+     - The M7 pieces lie over 190 to 215 of the 673 band wires, each under
+       M7 for 7% to 14% of its length, and no slew check had been run with
+       them (the failing release 1.0 layout had 57%).
+     - medium
+     - The top's slew and capacitance are judged with the pieces in place.
+     - sign-off ``electrical`` of ``cgd_top`` and ``cgd_top_eco`` (run
+       ``signoff_release_1_1``)
+   * - G7
+     - The supply pins gain three M6 shapes a net, so a comparison of the
+       ECO with the release 1.0 slice would fail on ``VDD`` and ``VSS``.
+     - medium
+     - The grid belongs to the frozen slice: release 1.1 rebuilds the frozen
+       slice, and the ECO is made and compared on it.
+     - ``make eco-check`` and the sign-off's ``frozen`` table of
+       ``cgd_slice_eco`` (run ``signoff_release_1_1``)
+   * - G8
+     - The middle pair stands 0.144 um below the band's middle; one rail of
+       the Hermitian file then drops 1.75 to 1.90 mV, not 1.7.
+     - minor
+     - The grid generator puts every pair on its own grid, 0.144 um below
+       the asked place; the plan gives the pairs as drawn and the drop
+       figures for them.
+     - ``make slice-check`` (pairs at 63.576, 82.476 and 101.376 um)
+   * - G9
+     - The register file has 44 ``VSS`` stripes, not 45; the files reach
+       13.2 um into the band as first drawn (13.7 um from the edge pair);
+       the technology LEF gives no widest strap on M9.
+     - minor
+     - Text corrected.
+     - none needed

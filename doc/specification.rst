@@ -1029,12 +1029,14 @@ two end caps a row and one tap every 25 um, and U is 62%.
 
 The macro channels lie inside this width and count as core area.
 
-The M6 band is the middle third of the height, from 55.08 to 110.16 um. It is
-kept for the top's buses. Routing obstructions on M6 cover it over the full
-width, so that no signal of the slice uses M6 there, and its only M6 shapes
-are three pairs of supply straps (see "Power grid" below). The obstruction
-stands in pieces between those straps, a wide strap's spacing (0.072 um)
-clear of them.
+The M6 band is the middle third of the height, from 55.08 to 110.16 um,
+widened by 1.28 um (20 tracks) at each edge to 53.80 and 111.44 um: 900 M6
+tracks, of which the three pairs of supply straps in it (see "Power grid"
+below) close 39, so that 860, a third of the slice's 2,581, stay free for the
+top's buses. Routing obstructions on M6 cover the band over the full width,
+so that no signal of the slice uses M6 there; they stand in pieces between
+the pairs, a wide strap's spacing (0.072 um) clear of them. The signal pins
+keep their places in the middle third.
 
 Macros
 ~~~~~~
@@ -1129,13 +1131,12 @@ Power grid
      - 0.408 um, two sets at 5.4 um, 2.7 um apart, so each net every 2.7 um
      - whole height
    * - M6
-     - 0.288 um pairs at 5.4 um, 10 pairs ending at 54.58 um and pairs from
-       110.66 um upward
+     - 0.288 um pairs at 5.4 um, 10 pairs ending at 53.30 um and pairs from
+       111.94 um upward
      - outside the band
    * - M6 in the band
-     - three 0.288 um pairs 18.9 um apart, centred on the band's middle
-       (82.62 um): 63.240 to 63.912, 82.140 to 82.812 and 101.040 to
-       101.712 um
+     - three 0.288 um pairs 18.9 um apart, about the band's middle: 63.240
+       to 63.912, 82.140 to 82.812 and 101.040 to 101.712 um
      - across the band
    * - M4 of the macros
      - their own supply pins, joined to the crossing M5 straps
@@ -1146,9 +1147,9 @@ The supply pins are the M6 straps, the three pairs in the band included.
 Drop in the band
 ^^^^^^^^^^^^^^^^
 
-Release 1.0 had no M6 in the band, and the current reached the cells there
-only along M5, from the last M6 strap below the band to the first above it,
-56.08 um apart. The first plan derived the drop from a uniform power density J
+Release 1.0 had no M6 in the band (then 55.08 to 110.16 um), and the current
+reached the cells there only along M5, from the last M6 strap below the band,
+ending at 54.58 um, to the first above it, from 110.66 um, 56.08 um apart. The first plan derived the drop from a uniform power density J
 at the supply V, with a net's M5 straps every p = 2.7 um, M5 at 0.463 ohm per
 square and straps of width w:
 
@@ -1160,12 +1161,13 @@ square and straps of width w:
 At 1.6 W/mm², 0.7 V and w = 0.408 um this gives 2.8 mV (0.39%). It misses the
 cause, because the power is not uniform. Two register files,
 ``u_herm_ram.g_macro[1]`` (34.704 to 68.304 um) and ``u_fwd_ram.g_macro[1]``
-(96.960 to 130.560 um), reach 13.7 um into the band, and each draws 9.76 mW at
+(96.960 to 130.560 um), reach 13.2 um into that band, 13.7 um beyond the
+M6 pair at its edge, and each draws 9.76 mW at
 TT in the workload (layout tool's analysis, run ``slice_power_drop``: its
 Liberty power plus the limits' 2.0 mW).
 
 A register file's supply pins are M4 stripes across its whole 8.36 um width,
-one every 0.768 um over its 33.6 um height (44 on VDD, 45 on VSS), so its
+one every 0.768 um over its 33.6 um height (44 on each net), so its
 current enters the grid evenly along its height:
 i = 9.76 mW / 0.7 V / 33.6 um = 0.415 mA per um on each rail. The M5 straps
 over it, three a net in its 8.36 um, give r = 0.463 / 0.408 / 3 = 0.378 ohm
@@ -1192,9 +1194,9 @@ Three ways of mending it were weighed:
      - drop at the register files
      - cost
    * - M6 pairs across the band, at 18.9 um
-     - about 1.7 mV (0.24%), below
-     - 36 of the band's 860 M6 tracks; short M7 pieces at the top to feed
-       the new pins
+     - about 2.2 mV (0.31%), below
+     - 39 M6 tracks, won back by widening the band by 40; short M7 pieces
+       at the top to feed the new pins
    * - register files moved clear of the band
      - under 1 mV, all under M6 at 5.4 um
      - a third column of macros (two files, 8.36 um each, and a 16.5 um
@@ -1210,16 +1212,19 @@ Three ways of mending it were weighed:
   from both ends over :math:`L_1` (from the pair at the band's edge to y) and
   leaves :math:`L_2` beyond y to the file's end. The drop is the larger of
   :math:`i r L_1^2 / 8` and :math:`i r L_2^2 / 2`, least at
-  :math:`L_1 = 2 L_2`: :math:`L_2` = 4.6 um and 1.6 mV. Pairs 18.9 um apart,
-  centred on the band's middle, stand at 63.6, 82.5 and 101.4 um
-  (:math:`L_1` = 9.3 um, :math:`L_2` = 4.4 um: 1.7 and 1.5 mV), and no M5
-  run in the band is longer than 18.9 um, against 56.08 before, which brings
-  the uniform formula to 0.3 mV for the cells between them. Each pair is
-  0.672 um with a wide strap's spacing of 0.072 um on either side, so it
-  closes 12 M6 tracks; three close 36 of 860. The global route counted about
-  770 usable tracks at its 5% on M6, so about 734 remain for the 673 wires
-  over each inner slice (92%). The top's global route must show that they
-  fit; see "Power grid" of the top for how the top feeds these pins.
+  :math:`L_1 = 2 L_2`: :math:`L_2` = 4.6 um and 1.6 mV. The pairs stand 18.9
+  um apart about the band's middle; the grid generator puts them 0.144 um
+  below the asked place, at 63.576, 82.476 and 101.376 um (centres). For the
+  Hermitian file, with the edge pair of the widened band at 52.964 um,
+  :math:`L_1` = 10.6 um and :math:`L_2` = 4.7 um give 2.2 and 1.8 mV; the
+  forward file lies alike. No M5 run in the band is longer than 18.9 um,
+  against 56.08 before, which brings the uniform formula to 0.3 mV for the
+  cells between the pairs. A wire's centre must stay a wide strap's spacing
+  and half its own width (0.088 um) from a strap, so a pair closes 0.848 um,
+  13 tracks, and three close 39. The band is widened by 20 tracks at each
+  edge to give them back: 900 tracks, 860 free, as many as release 1.0
+  had for the 673 wires over each inner slice. See "Power grid" of the top
+  for how the top feeds these pins and keeps its wires in the band.
 * Register files moved clear of the band. Outside the band there are 53.5 um
   of height at each end, less than two stacked files (67.2 um), so the two
   files need a third column. That column takes about 2 x 8.36 x 33.6 um of
@@ -1233,10 +1238,15 @@ Three ways of mending it were weighed:
   taken are the same as for the slice's own pairs.
 
 The first way is chosen: it mends the cause where it lies, inside the slice,
-keeps the macros, the outline, the pins and the third of the height for the
+keeps the macros, the outline, the signal pins and 860 free M6 tracks for the
 top's buses, and the slice's own analyses see the new pins. Only two of the
 pairs are needed for the files; the middle one halves the longest M5 run of
-the band's cells, for 12 tracks.
+the band's cells, for 13 tracks. The supply pins change, so the grid belongs
+to the frozen slice of release 1.1, on which the ECO is made and compared.
+Both analyses take the workload's power at TT, as in release 1.0: the
+requirements give the 3% with no corner, and switching power falls with the
+square of the supply, so the drop in percent changes little at the slow
+corner's 0.63 V.
 
 The grid generator leaves out straps under a routing obstruction, so the
 band's obstruction is lifted while the grid is drawn and put back in pieces
@@ -1843,12 +1853,15 @@ needs a small value because the router counts whole tracks in each gcell of
 band holds about 770.
 
 Since release 1.1 each slice has three pairs of M6 supply straps across the
-band (see "Power grid" of the slice), which close 36 of the 860 tracks. The
-global route then counts 665 and 661 band nets over ``u_slice1`` and
-``u_slice2`` at their middle (77%). No gcell edge over an inner slice's band
-exceeds its adjusted capacity, except within 3 um of the slice's pin edge,
-where the pins' own wires climb, as in release 1.0; every edge over it still
-has free tracks (run ``slice_band_supply``).
+band (see "Power grid" of the slice), which close 39 tracks, and the slice
+widens its band by 20 tracks at each edge to give them back: 900 tracks, 860
+free. M6 over each slice outside the band is closed to the top's router, so
+that no top wire runs over the slice's own M6. The global route then counts
+673 and 671 band nets over ``u_slice1`` and ``u_slice2`` at their middle, on
+860 free tracks (78%), and none crossing outside the band. Some gcell edges
+near the slices' pin edges and the strip's edges exceed the capacity that
+the adjustments leave, as in release 1.0, but every one of them still has
+free tracks (run ``slice_band_supply``).
 
 Centre strip
 ~~~~~~~~~~~~
@@ -1935,12 +1948,12 @@ Power grid
      - 0.544 um pairs at 1.92 um
      - over each slice outside the band, on its M6 pins
    * - M7 of the slices in the band
-     - pieces of every fourth of those pairs (7.68 um apart), each from a
-       slice's M6 pin in the band to the nearest M8 strap of its net, 2.0 to
-       4.6 um long
+     - pieces of every fourth of those pairs (7.68 um apart), and of every
+       pair within 36 um of the slice's macro side, each from a slice's M6
+       pin in the band to the nearest M8 strap of its net, 2.0 to 4.6 um long
      - over each slice, on its three pairs of M6 pins in the band
    * - M8, M9
-     - 2.0 um pairs at 7.2 um, the widest straps the layers allow
+     - 2.0 um pairs at 7.2 um, the widest straps M8 allows
      - whole die
    * - M4 of the macros
      - their supply pins, joined to M5
@@ -1976,13 +1989,20 @@ the slices' M7 ran across the band's M6 wires, and its coupling put 46 pins
 over the slew limit (run ``top_tree_and_grid``), so it was cut at the band.
 
 Since release 1.1 the slices have three pairs of M6 pins in the band. The
-top feeds them from M8 by short M7 pieces: on every fourth of the slices' M7
-pairs, one piece a pin reaches from the pin to the nearest M8 strap of the
-same net, whose vias it keeps. M8 lies across the whole die at 7.2 um, so no
-piece is longer than 4.6 um, and a band wire passes under M7 only near the
-three pairs, at a quarter of the former density. The slice's drop and the
-top's add per rail, and their sum must stay within 3%, by sign-off and also
-with the slice's share from the layout tool's own analysis.
+top feeds them from M8 by short M7 pieces, one a pin on a chosen M7 pair,
+from the pin to the nearest M8 strap of the same net, whose vias it keeps.
+M8 lies across the whole die at 7.2 um, so no piece is longer than 4.6 um.
+Pieces stand on every fourth pair (7.68 um apart), and on every pair
+(1.92 um) within 36 um of a slice's macro side, over its register files:
+there a pin carries about 0.45 mA per um, and between pieces 7.68 um apart
+M6 (0.38 ohm per square) would drop 4.4 mV along it, which the slice's
+analysis, taking its pins as ideal sources, does not see; at 1.92 um that
+falls to about 0.3 mV. A band wire passes under M7 only near the three pairs,
+at most a quarter of its length there against 57% in the layout that first
+failed the slew limit; the top's slew is judged by sign-off with the pieces
+in place. The slice's drop and the top's add per rail, and their sum must
+stay within 3%, by sign-off and also with the slice's share from the layout
+tool's own analysis.
 
 The lower grid carries most of the drop. Fed along every M9 strap instead of
 at the bumps, the first grid (M5 of 0.12 um at 5.4 um) dropped 3.7% at SS, and
