@@ -214,12 +214,36 @@ def main():
     notes.append(f"{len(signal)} signal pins from {min(heights):.3f} to {max(heights):.3f} um, band {band[0]:.3f} to {band[1]:.3f} um")
 
     # BAND AND LAYERS
+    # The band is widened at each edge by band_margin for the tracks that its
+    # supply pairs close. Blockages cover it over the full width, but for the
+    # pairs, and between them no gap is left wide enough for a wire.
     band_layer = conf["band_layer"]
-    covered = [b for b in design["blockages"] if b[0] == band_layer and b[1] <= die_x0 + 1e-6 and b[3] >= die_x1 - 1e-6
-               and b[2] <= band[0] + 1e-3 and b[4] >= band[1] - 1e-3]
-    check(bool(covered), f"a routing blockage on {band_layer} covers the band over the full width")
-    in_band = [s for s in design["special"] if s[0] == band_layer and s[2] < band[1] and s[4] > band[0]]
-    check(not in_band, f"no supply strap on {band_layer} inside the band ({len(in_band)} found)")
+    margin = float(conf["band_margin"])
+    wide = (band[0] - margin, band[1] + margin)
+    in_band = sorted((s for s in design["special"] if s[0] == band_layer and s[2] < wide[1] and s[4] > wide[0]),
+                     key=lambda s: s[2])
+    sets = int(conf["band_m6_sets"])
+    check(len(in_band) == 2 * sets, f"{len(in_band)} supply straps on {band_layer} inside the band, {2 * sets} planned")
+    core_x1 = die_x1 - float(conf["core_margin_x"])
+    check(all(s[1] <= core[0] + 1e-3 and s[3] >= core_x1 - 1e-3 and abs(s[4] - s[2] - float(conf["m6_width"])) < 1e-3 for s in in_band),
+          f"the band's straps cross the core and are {conf['m6_width']} um wide")
+    centres = [(a[2] + b[4]) / 2 for a, b in zip(in_band[0::2], in_band[1::2])]
+    pitch = float(conf["band_m6_pitch"])
+    check(all(abs(b - a - pitch) < 0.05 for a, b in zip(centres, centres[1:])),
+          f"the band's pairs stand {pitch} um apart: " + ", ".join(f"{c:.3f}" for c in centres))
+    pieces = sorted((b for b in design["blockages"] if b[0] == band_layer and b[1] <= die_x0 + 1e-6 and b[3] >= die_x1 - 1e-6
+                     and b[2] < wide[1] and b[4] > wide[0]), key=lambda b: b[2])
+    covered = [(b[2], b[4]) for b in pieces] + [(s[2], s[4]) for s in in_band]
+    covered.sort()
+    reach = wide[0]
+    widest = 0.0
+    for low, high in covered:
+        widest = max(widest, low - reach)
+        reach = max(reach, high)
+    widest = max(widest, wide[1] - reach)
+    check(bool(pieces) and widest < 0.1,
+          f"blockages on {band_layer} and the straps cover the band from {wide[0]:.3f} to {wide[1]:.3f} um over the full width, "
+          f"widest gap {widest:.3f} um")
     m5 = [s for s in design["special"] if s[0] == "M5"]
     m6 = [s for s in design["special"] if s[0] == band_layer]
     check(bool(m5) and bool(m6), f"{len(m5)} M5 and {len(m6)} {band_layer} straps")

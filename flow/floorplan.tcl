@@ -115,9 +115,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # M6 BAND
-# No slice wire or strap may use M6 over the middle third; the top routes its buses there.
-set band_low [expr {$band_low_share * $die_height}]
-set band_high [expr {$band_high_share * $die_height}]
+# No slice wire may use M6 over the middle third, widened at each edge by the
+# tracks that the band's supply straps close; the top routes its buses there.
+set band_low [expr {$band_low_share * $die_height - $band_margin}]
+set band_high [expr {$band_high_share * $die_height + $band_margin}]
 odb::dbObstruction_create $block [$tech findLayer $band_layer] \
   0 [expr {round($band_low * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($band_high * $dbu)}]
 puts [format "BAND %s from %.3f to %.3f um" $band_layer $band_low $band_high]

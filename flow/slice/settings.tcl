@@ -12,6 +12,7 @@ set outline_step 0.432                 ;# die width snaps up to this, 8 sites an
 # M6 band: the middle third of the height, kept for the top's buses
 set band_low_share [expr {1.0 / 3}]
 set band_high_share [expr {2.0 / 3}]
+set band_margin 1.28                   ;# um added at each edge, 20 tracks, for the 39 that the band's straps close
 
 # MACROS
 set macro_master fakeregfile_128x64
