@@ -39,6 +39,15 @@ foreach pass {1 2 3} {
   set strip_width [expr {($cell_area + $scan_growth + $taps * $tap_area + $macro_area) / ($strip_utilization * $core_height)}]
 }
 set strip_width [expr {ceil($strip_width / $outline_step) * $outline_step}]
+
+# FROZEN OUTLINE
+# The synthesized netlist follows the slices' timing views, so its area, and the
+# formula's width, move a little with every new slice layout. The outline frozen
+# at RTL freeze is kept; the formula's figure is printed beside it.
+if {[info exists strip_frozen]} {
+  puts [format "OUTLINE strip %.3f um by the formula, %.3f um frozen" $strip_width $strip_frozen]
+  set strip_width $strip_frozen
+}
 if {[info exists ::env(STRIP_WIDTH)]} {
   set strip_width $::env(STRIP_WIDTH)
 }

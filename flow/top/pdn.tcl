@@ -112,14 +112,15 @@ puts [format "GRID M6 cut back to %.3f .. %.3f um: %d straps, %d vias removed" \
 # Over the band the slices' M7 would lie across the band's wires, and when it ran
 # over the whole band it added so much coupling that 46 pins on the outer slices'
 # band wires went over the slew limit. Each such strap therefore keeps its two ends,
-# outside the band, and inside the band only short pieces on every
-# band_m7_step-th pair: each reaches from a slice's M6 pin in the band to the
-# nearest M8 strap of the same net, which feeds it. Vias elsewhere on the removed
-# middle go with it.
+# outside the band, and inside the band only short pieces: each reaches from a
+# slice's M6 pin in the band to the nearest M8 strap of the same net, which feeds
+# it. Pieces stand on every band_m7_step-th pair, and on every pair over the
+# slice's register files, whose current would otherwise run several um along the
+# pin. Vias elsewhere on the removed middle go with it.
 set slice_boxes [lmap name $slice_instances { [$block findInst $name] getBBox }]
 set slice_box [lindex $slice_boxes 0]
-set band_y0 [expr {round([$slice_box yMin] + $band_low_share * [$slice_box getDY])}]
-set band_y1 [expr {round([$slice_box yMin] + $band_high_share * [$slice_box getDY])}]
+set band_y0 [expr {round([$slice_box yMin] + $band_low_share * [$slice_box getDY] - $band_margin * $dbu)}]
+set band_y1 [expr {round([$slice_box yMin] + $band_high_share * [$slice_box getDY] + $band_margin * $dbu)}]
 proc over_slices {box} {
   foreach slice $::slice_boxes {
     if {[$box xMin] >= [$slice xMin] && [$box xMax] <= [$slice xMax]} { return 1 }
@@ -178,10 +179,19 @@ foreach net_name {VDD VSS} {
     [join [lmap piece $reach { format "%.3f-%.3f" [expr {[lindex $piece 0] / double($dbu)}] [expr {[lindex $piece 1] / double($dbu)}] }] ", "]]
 }
 
-# Every band_m7_step-th strap of each net over each slice, counted from the west.
+# Every band_m7_step-th strap of each net over each slice, counted from the west,
+# and every strap within band_m7_dense of the slice's macro side: the west for R0,
+# the east for the mirrored slices.
 set chosen {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-  foreach slice $slice_boxes {
+  foreach name $slice_instances slice $slice_boxes {
+    if {[[$block findInst $name] getOrient] eq "R0"} {
+      set dense_x0 [$slice xMin]
+      set dense_x1 [expr {[$slice xMin] + round($band_m7_dense * $dbu)}]
+    } else {
+      set dense_x0 [expr {[$slice xMax] - round($band_m7_dense * $dbu)}]
+      set dense_x1 [$slice xMax]
+    }
     set xs {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -191,7 +201,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
     set index 0
     foreach x [lsort -integer -unique $xs] {
-      if {$index % $band_m7_step == 0} { dict set chosen [$net getName],$x 1 }
+      if {$index % $band_m7_step == 0 || ($x >= $dense_x0 && $x < $dense_x1)} { dict set chosen [$net getName],$x 1 }
       incr index
     }
   }
@@ -252,5 +262,17 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 puts [format "GRID M7 of the slices cut at the band, %.3f to %.3f um: %d straps, %d pieces kept, %d vias removed" \
   [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}] $cut [llength $kept] $dropped]
+
+# M6 OVER THE SLICES
+# The slices' abstract shows their own M6 outside the band with gaps between the
+# shapes. The top's wires cross the slices in the band alone, so M6 over each slice
+# outside the band is closed to the router.
+set closed 0
+foreach slice $slice_boxes {
+  odb::dbObstruction_create $block $m6 [$slice xMin] [$slice yMin] [$slice xMax] $band_y0
+  odb::dbObstruction_create $block $m6 [$slice xMin] $band_y1 [$slice xMax] [$slice yMax]
+  incr closed 2
+}
+puts [format "GRID M6 over the slices closed outside the band: %d obstructions" $closed]
 
 save_stage 3_pdn

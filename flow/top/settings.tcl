@@ -34,6 +34,7 @@ set site_width 0.054
 set core_margin_x 2.16
 set core_margin_y 2.16
 set outline_step 0.432
+set strip_frozen 252.288                ;# um, the strip of the outline frozen at RTL freeze (die 701.568 x 169.56 um)
 set channel_width 10.8                 ;# between u_slice0 and u_slice1, and u_slice2 and u_slice3
 set strip_utilization 0.55
 set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3}
@@ -42,6 +43,7 @@ set slice_orients {R0 R0 MY MY}
 # M6 band: the middle third of the slice's height
 set band_low_share [expr {1.0 / 3}]
 set band_high_share [expr {2.0 / 3}]
+set band_margin 1.28                   ;# um by which the slice widens its band at each edge
 set band_layer M6
 set band_adjustment 0.05               ;# global-route capacity held back on M6 outside the strip
 
@@ -98,7 +100,8 @@ set m7_offset 2.0
 set slice_m7_spacing 0.416             ;# the slices' own M7 over each slice, pairs at 1.92 um
 set slice_m7_pitch 1.92
 set slice_m7_offset 0.64
-set band_m7_step 4                      ;# every fourth of those pairs reaches the slices' M6 pins in the band
+set band_m7_step 4                      ;# every fourth of those pairs reaches the slices' M6 pins in the band,
+set band_m7_dense 36.0                 ;# and every pair within this many um of a slice's macro side, over its register files
 set m8_width 2.0                       ;# the widest the layer allows
 set m8_spacing 1.6
 set m8_pitch 7.2
