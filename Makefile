@@ -263,7 +263,10 @@ $(ECO_FROZEN)/11_final.odb:
 	cp $(SLICE)/11_final.def $(SLICE)/11_final.v $(SLICE)/11_final.rpt $(SLICE)/6_scan_stitch.log $(SLICE)/synth.v $(ECO_FROZEN)/
 	cp $(SLICE)/11_final.odb $@
 
+# A copy older than a rebuilt slice would give an ECO on the wrong frozen layout.
 $(ECO)/cones.sig: $(ECO)/synth/synth.v $(ECO_FROZEN)/11_final.odb FORCE
+	@if [ -f $(SLICE)/11_final.odb ] && ! cmp -s $(SLICE)/11_final.odb $(ECO_FROZEN)/11_final.odb; then \
+	  echo "$(ECO_FROZEN) differs from the slice's $(SLICE)/11_final.odb; remove $(ECO_FROZEN) to take the new frozen slice"; exit 1; fi
 	@$(SIGN) $@ $(ECO)/synth/synth.v $(ECO_FROZEN)/synth.v $(ECO_FROZEN)/11_final.v eco/cone_patch.py
 
 $(ECO)/cones.tcl: $(ECO)/cones.sig
