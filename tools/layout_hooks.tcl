@@ -48,3 +48,10 @@ proc repair_setup_in_small_steps {args} {
 proc repair_hold_of_missing_ends {args} {
   repair_timing -hold {*}$args -hold_missed_only
 }
+
+# SETUP REPAIR THAT MAY REBUILD LOGIC
+# Cones of logic may be written anew, also where pin swaps are left out; cells
+# marked dont_touch stay as they are.
+proc repair_setup_rebuilding_logic {args} {
+  repair_timing {*}$args -remap
+}
