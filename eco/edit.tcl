@@ -327,7 +327,9 @@ set held_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_las
 puts "ECO [hold_frozen] frozen cells held in repair and legalization"
 set_repair_effort high
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin {*}$held_moves
+# The new cones' adders may be written anew, the frozen cells being dont_touch: on
+# the slice of release 1.1, sizing and buffering alone left them 25 ps short.
+repair_setup_rebuilding_logic -setup -setup_margin $setup_margin {*}$held_moves
 repair_timing -hold -hold_margin $hold_margin {*}$held_moves
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 legalize_new
