@@ -100,6 +100,8 @@ load_ff = 49
 # The ECO starts from the routed slice. The new norm accumulator bits join the clock
 # leaves of the bits below them, and the cones that the patch replaced were swept,
 # with the hold and repair buffers on them. Every other start cell is where it was.
+# The except list is written by eco/except_list.py from the cells that the ECO
+# edit removed (build/eco/eco_removed.txt).
 [frozen]
 start = "$frozen/11_final.def"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
@@ -1252,102 +1254,88 @@ except = [
   "_109621_",
   "_109623_",
   "_109624_",
-  "hold6344",
-  "hold6349",
-  "hold6351",
-  "hold6475",
-  "hold6487",
-  "hold6573",
-  "hold6630",
-  "hold6647",
-  "hold6651",
-  "hold8079",
-  "hold8080",
-  "hold8081",
-  "hold8084",
-  "hold8085",
-  "hold8086",
-  "hold8088",
-  "hold8090",
-  "hold8092",
-  "hold8093",
-  "hold8095",
-  "hold8097",
+  "hold6363",
+  "hold6368",
+  "hold6370",
+  "hold6494",
+  "hold6506",
+  "hold6592",
+  "hold6649",
+  "hold6666",
+  "hold6670",
+  "hold7887",
+  "hold7915",
+  "hold7916",
+  "hold7917",
+  "hold7931",
+  "hold7937",
+  "hold7939",
+  "hold7940",
+  "hold7942",
+  "hold7943",
+  "hold7957",
+  "hold7959",
+  "hold7968",
+  "hold7969",
+  "hold7971",
+  "hold7973",
+  "hold7978",
+  "hold7981",
+  "hold7983",
+  "hold7985",
+  "hold7986",
+  "hold7988",
+  "hold7992",
+  "hold7994",
+  "hold7996",
+  "hold7997",
+  "hold7999",
+  "hold8008",
+  "hold8012",
+  "hold8015",
+  "hold8016",
+  "hold8017",
+  "hold8018",
+  "hold8020",
   "hold8100",
-  "hold8101",
-  "hold8102",
-  "hold8103",
-  "hold8104",
-  "hold8106",
-  "hold8107",
-  "hold8108",
-  "hold8110",
-  "hold8111",
-  "hold8116",
-  "hold8118",
-  "hold8126",
-  "hold8127",
-  "hold8130",
-  "hold8131",
-  "hold8139",
-  "hold8153",
-  "hold8158",
-  "hold8166",
-  "hold8172",
-  "hold8173",
-  "hold8175",
-  "hold8185",
-  "hold8186",
-  "hold8188",
-  "hold8189",
-  "hold8199",
-  "hold8211",
-  "hold8214",
-  "hold8215",
-  "hold8220",
-  "hold8552",
+  "hold8448",
+  "hold8451",
+  "hold8453",
+  "hold8454",
+  "hold8459",
+  "hold8461",
+  "hold8467",
+  "hold8478",
+  "hold8482",
+  "hold8485",
+  "hold8486",
+  "hold8493",
+  "hold8497",
+  "hold8507",
+  "hold8515",
+  "hold8517",
+  "hold8518",
+  "hold8520",
+  "hold8533",
+  "hold8551",
   "hold8553",
-  "hold8554",
-  "hold8555",
-  "hold8558",
-  "hold8559",
-  "hold8561",
-  "hold8565",
-  "hold8571",
-  "hold8577",
-  "hold8581",
-  "hold8583",
-  "hold8584",
-  "hold8589",
-  "hold8596",
-  "hold8606",
-  "hold8612",
-  "hold8615",
-  "hold8617",
-  "hold8623",
-  "hold8630",
-  "hold8645",
-  "hold8736",
-  "hold8884",
-  "hold8885",
-  "hold8896",
-  "hold8897",
-  "hold8901",
-  "hold8902",
-  "hold8903",
-  "hold8905",
-  "hold8909",
-  "hold8920",
-  "hold8922",
-  "hold8925",
-  "hold8927",
-  "hold8931",
-  "hold8939",
-  "hold8942",
-  "hold8943",
-  "hold8945",
-  "hold8951",
-  "hold8971",
+  "hold8575",
+  "hold8603",
+  "hold8621",
+  "hold8659",
+  "hold8812",
+  "hold8813",
+  "hold8814",
+  "hold8815",
+  "hold8817",
+  "hold8820",
+  "hold8830",
+  "hold8834",
+  "hold8840",
+  "hold8857",
+  "hold8861",
+  "hold8866",
+  "hold8873",
   "rebuffer1521",
   "rebuffer2023",
   "rebuffer2024",
