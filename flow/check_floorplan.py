@@ -231,19 +231,26 @@ def main():
     pitch = float(conf["band_m6_pitch"])
     check(all(abs(b - a - pitch) < 0.05 for a, b in zip(centres, centres[1:])),
           f"the band's pairs stand {pitch} um apart: " + ", ".join(f"{c:.3f}" for c in centres))
-    pieces = sorted((b for b in design["blockages"] if b[0] == band_layer and b[1] <= die_x0 + 1e-6 and b[3] >= die_x1 - 1e-6
-                     and b[2] < wide[1] and b[4] > wide[0]), key=lambda b: b[2])
-    covered = [(b[2], b[4]) for b in pieces] + [(s[2], s[4]) for s in in_band]
-    covered.sort()
-    reach = wide[0]
-    widest = 0.0
-    for low, high in covered:
-        widest = max(widest, low - reach)
-        reach = max(reach, high)
-    widest = max(widest, wide[1] - reach)
-    check(bool(pieces) and widest < 0.1,
-          f"blockages on {band_layer} and the straps cover the band from {wide[0]:.3f} to {wide[1]:.3f} um over the full width, "
-          f"widest gap {widest:.3f} um")
+    # Every strip of the band between two edges of these shapes that is high
+    # enough for a wire must be covered across the die, but for gaps too narrow
+    # for one.
+    rects = [b[1:5] for b in design["blockages"] if b[0] == band_layer and b[2] < wide[1] and b[4] > wide[0]]
+    rects += [s[1:5] for s in in_band]
+    edges = sorted({wide[0], wide[1]} | {y for r in rects for y in (r[1], r[3]) if wide[0] < y < wide[1]})
+    widest = (0.0, None)
+    for low, high in zip(edges, edges[1:]):
+        if high - low < 0.1:
+            continue
+        spans = sorted((r[0], r[2]) for r in rects if r[1] <= low + 1e-6 and r[3] >= high - 1e-6)
+        reach = die_x0
+        for x0, x1 in spans + [(die_x1, die_x1)]:
+            if x0 - reach > widest[0]:
+                widest = (x0 - reach, (reach, low, x0, high))
+            reach = max(reach, x1)
+    where = "" if widest[1] is None else " at ({:.3f}, {:.3f}) to ({:.3f}, {:.3f})".format(*widest[1])
+    check(bool(rects) and widest[0] < 0.1,
+          f"blockages on {band_layer} and the straps cover the band from {wide[0]:.3f} to {wide[1]:.3f} um across the die, "
+          f"widest gap {widest[0]:.3f} um{where}")
     m5 = [s for s in design["special"] if s[0] == "M5"]
     m6 = [s for s in design["special"] if s[0] == band_layer]
     check(bool(m5) and bool(m6), f"{len(m5)} M5 and {len(m6)} {band_layer} straps")

@@ -76,26 +76,33 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $band_layer} continue
-      lappend band_straps [list [$box yMin] [$box yMax]]
+      lappend band_straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
     }
   }
 }
 lassign [lindex $band_obstructions 0] obstruction_x0 obstruction_y0 obstruction_x1 obstruction_y1
 set band_spacing [[$tech findLayer $band_layer] getSpacing [expr {round($m6_width * $dbu)}]]
+set m6_layer [$tech findLayer $band_layer]
 set from $obstruction_y0
 set pieces 0
 foreach strap [lsort -integer -index 0 $band_straps] {
-  lassign $strap y0 y1
+  lassign $strap y0 y1 x0 x1
   if {$y1 <= $obstruction_y0 || $y0 >= $obstruction_y1} continue
   if {$y0 - $band_spacing > $from} {
-    odb::dbObstruction_create $block [$tech findLayer $band_layer] $obstruction_x0 $from $obstruction_x1 [expr {$y0 - $band_spacing}]
+    odb::dbObstruction_create $block $m6_layer $obstruction_x0 $from $obstruction_x1 [expr {$y0 - $band_spacing}]
     incr pieces
   }
-  set from [expr {max($from, $y1 + $band_spacing)}]
+  # Beside the strap's ends, between the core's edge and the die's
+  set gap_y0 [expr {min($from, $y0 - $band_spacing)}]
+  set gap_y1 [expr {$y1 + $band_spacing}]
+  odb::dbObstruction_create $block $m6_layer $obstruction_x0 $gap_y0 [expr {$x0 - $band_spacing}] $gap_y1
+  odb::dbObstruction_create $block $m6_layer [expr {$x1 + $band_spacing}] $gap_y0 $obstruction_x1 $gap_y1
+  incr pieces 2
+  set from [expr {max($from, $gap_y1)}]
 }
-odb::dbObstruction_create $block [$tech findLayer $band_layer] $obstruction_x0 $from $obstruction_x1 $obstruction_y1
+odb::dbObstruction_create $block $m6_layer $obstruction_x0 $from $obstruction_x1 $obstruction_y1
 incr pieces
-puts "BAND obstruction in $pieces pieces between the straps"
+puts "BAND obstruction in $pieces pieces between and beside the straps"
 
 puts [format "GRID M6 sets: %d below the band to %.3f um, from %.3f um above it" \
   $below [expr {$core_y0 + $below_offset + ($below - 1) * $m6_pitch + $m6_set}] [expr {$core_y0 + $above_offset}]]
