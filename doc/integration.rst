@@ -25,22 +25,30 @@ The abstract is a ``CLASS BLOCK`` macro of 105.84 x 165.24 um. It has no
   between y = 56.124 and 109.116 um. From north to south they run ``rst_n``,
   ``scan_en``, ``scan_in[0:7]``, ``dl_*``, ``clk`` (at y = 87.264 um),
   ``ul_*`` and ``scan_out[0:7]``.
-* ``VDD`` and ``VSS`` as 20 M6 straps each, 0.288 um wide, across the width
-  from x = 1.08 to 104.76 um. Ten of each lie below the band and ten above it.
-  The last strap below the band ends at y = 54.436 um and the first above it
-  starts at y = 110.516 um, 56.08 um apart.
-* Obstructions on M1 to M6 and on the implant layers. None lies on M6 inside
-  the band, and nothing is drawn on M7 or above.
+* ``VDD`` and ``VSS`` as 23 M6 straps each, 0.288 um wide, across the width
+  from x = 1.08 to 104.76 um. Ten of each lie below the band, three in it and
+  ten above it. The last strap below the band ends at y = 53.156 um and the
+  first above it starts at y = 111.796 um. The three pairs in the band are
+  ``VSS`` over ``VDD`` at y = 63.240, 82.140 and 101.040 um (``VSS``) and
+  63.624, 82.524 and 101.424 um (``VDD``).
+* Obstructions on M1 to M6 and on the implant layers. On M6 inside the band
+  only the three pairs are covered, and nothing is drawn on M7 or above.
 
-The M6 band is the middle third of the slice, from y = 55.08 to 110.16 um.
-The abstract leaves it open on M6 because the top routes the outer slices'
-buses across it.
+The M6 band is the middle third of the slice, widened by 1.28 um at each
+edge: from y = 53.80 to 111.44 um, 900 M6 tracks, of which the three pairs
+close 39, leaving 860 free. The abstract leaves it open on M6, but for the
+pairs, because the top routes the outer slices' buses across it. The slice's
+own wires stay off M6 there.
 
-Note that the specification (section "Floorplan and power of the slice",
-"Power grid") and the grid stage's log (``build/cgd_slice/3_pdn.log``) put the
-band's straps at 54.58 and 110.66 um. The straps in the abstract and in the
-slice's DEF lie 0.144 um lower on both sides. The gap between them is the
-same.
+The three pairs in the band are new in release 1.1. They are supply pins like
+the others, and the top must land on them: they carry the current of the two
+register files that reach into the band (specification, section "Floorplan
+and power of the slice", "Drop in the band").
+
+Note that the specification and the grid stage's log
+(``build/cgd_slice/3_pdn.log``) put the edge straps at 53.30 and 111.94 um.
+The grid generator puts every strap 0.144 um lower than asked, in the
+abstract and in the slice's DEF alike.
 
 Placements
 ----------
@@ -205,9 +213,11 @@ carry its signals across the slices as well as the strip. The parent therefore
 has none of M1 to M9 free over the block and must route around it.
 
 An outer slice's 673 wires climb from M4 to M6 in its channel and cross the
-inner slice in the band, from y = 57.24 to 112.32 um in the die (860 M6
-tracks), with no repeater. Over ``u_slice1`` and ``u_slice2`` the band carries
-673 and 670 nets (run Y of ``top_tree_and_grid``). The global route holds
+inner slice in the band, from y = 55.96 to 113.60 um in the die (900 M6
+tracks, 860 free of the slice's supply pairs), with no repeater. M6 over each
+slice outside the band is closed to the top's router. Over ``u_slice1`` and
+``u_slice2`` the band carries 673 and 671 nets, and none crosses outside it
+(run ``slice_band_supply``). The global route holds
 back only 5% of M6 outside the strip, against 25% of every other layer,
 because the router counts whole tracks in each gcell and a larger share would
 leave fewer tracks than the band needs (specification, section "Slices and
@@ -215,9 +225,13 @@ channels").
 
 Two cuts in the grid serve the band:
 
-* The slices' own M7 straps stop at the band's edges (440 straps cut, 3,520
+* The slices' own M7 straps are cut over the band (440 straps cut, 3,490
   vias removed, ``build/cgd_top/3_pdn.log``). Over the band's wires their
   coupling had put 46 pins over the slew limit (``top_tree_and_grid``).
+  Inside the band only short pieces stay, 672 in all, which feed the slices'
+  three pairs of M6 pins there from the nearest M8 strap of the same net:
+  one on every fourth M7 pair, and on every pair within 36 um of a slice's
+  macro side.
 * The strip's M6 straps stop 5.4 um short of both strip edges, at x = 230.040
   and 471.528 um (``build/cgd_top/3_pdn.log``), so that the band's wires come
   down to the stations there.
@@ -242,7 +256,8 @@ power of the top", "Power grid"). The parent meets the mesh on M9.
      - 2.0 um, horizontal, 7.2 um apart for each net, 23 per net
      - x = 3.488 to 699.960 um (``VDD``), 2.528 to 698.160 um (``VSS``)
    * - M7 over the slices
-     - 0.544 um pairs at 1.92 um, cut at the band
+     - 0.544 um pairs at 1.92 um, cut at the band but for pieces from the
+       slices' M6 pins in the band to the nearest M8 strap (2.0 to 4.6 um)
      - each slice
    * - M7 elsewhere
      - 0.544 um pairs at 10.8 um
