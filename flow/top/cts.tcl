@@ -17,10 +17,7 @@ estimate_parasitics -placement
 # A clock gate of a wide bank stood at the head of its own subtree, up to 260 ps
 # ahead of its registers, which left its enable path 160 ps short. The gates
 # are copied by cluster, so that each copy sits near its registers.
-# No tree wire runs longer than cts_buffer_distance: one branch buffer fed a leaf
-# 81 um away, whose 15 registers the routed wire made 30 ps later than the rest.
-build_clock_tree_cloning_gates -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
-  -distance_between_buffers $cts_buffer_distance
+build_clock_tree_cloning_gates -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 
 # Latest clock arrival at the top's registers (mean and range), at each slice's
 # clock pin and at each memory, at the slow corner.
