@@ -52,7 +52,7 @@ handoff_mode_sdc = $(lastword $(subst :, ,$(1)))
 
 # A level's settings as Tcl gives them: $(call handoff_setting,LEVEL,WORDS)
 handoff_setting = $(shell echo 'source flow/platform.tcl; source flow/$(1)/settings.tcl; puts [join [list $(2)]]' | tclsh)
-HANDOFF_BAND := $(call handoff_setting,slice,$$band_layer $$band_low_share $$band_high_share $$pin_layer)
+HANDOFF_BAND := $(call handoff_setting,slice,$$band_layer $$band_low_share $$band_high_share $$pin_layer $$band_margin $$band_m6_sets)
 HANDOFF_MACROS := $(call handoff_setting,top,$$macro_names) $(call handoff_setting,slice,$$macro_names)
 HANDOFF_SLICES := $(call handoff_setting,top,[llength $$slice_instances])
 
@@ -82,10 +82,11 @@ handoff_files = $(foreach view,$(call handoff_views,$(1)),$(HANDOFF)/$(call hand
 
 # COPIES
 # The abstract is taken only where the top can route over it: the slice's own
-# shapes on the band layer stay outside the band, and every signal pin is on the
-# pin layer inside it.
+# shapes on the band layer stay outside the band but for its supply pairs, and
+# every signal pin is on the pin layer inside it.
 ABSTRACT_CHECK = $(PYTHON) flow/handoff/check_abstract.py --macro cgd_slice --band-layer $(word 1,$(HANDOFF_BAND)) \
-  --band $(word 2,$(HANDOFF_BAND)) $(word 3,$(HANDOFF_BAND)) --pin-layer $(word 4,$(HANDOFF_BAND))
+  --band $(word 2,$(HANDOFF_BAND)) $(word 3,$(HANDOFF_BAND)) --pin-layer $(word 4,$(HANDOFF_BAND)) \
+  --band-margin $(word 5,$(HANDOFF_BAND)) --supply-pairs $(word 6,$(HANDOFF_BAND))
 
 # $(call handoff_copies,DESIGN)
 define handoff_copies

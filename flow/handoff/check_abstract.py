@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--band-layer", required=True)
     parser.add_argument("--band", nargs=2, type=float, required=True, help="low and high share of the height")
     parser.add_argument("--pin-layer", required=True)
+    parser.add_argument("--band-margin", type=float, default=0.0, help="um by which the band is widened at each edge")
+    parser.add_argument("--supply-pairs", type=int, default=0, help="supply pairs across the band")
     args = parser.parse_args()
 
     (width, height), pins, obstructions = read_lef(args.lef, args.macro)
@@ -78,16 +80,28 @@ def main():
                 faults.append(f"pin {name} leaves the band at y {y0:.3f} to {y1:.3f}")
 
     # BAND LAYER
-    # The slice's own shapes on the band layer are obstructions, and none lies in
-    # the band, where the top routes its buses across the slice.
+    # The slice's own shapes on the band layer are obstructions. Inside the band,
+    # widened at each edge, where the top routes its buses across the slice, the
+    # only such shapes are the planned supply pairs, each across the slice, and
+    # obstructions over them.
+    wide_low, wide_high = band_low - args.band_margin, band_high + args.band_margin
     band_shapes = [box for layer, box in obstructions if layer == args.band_layer]
     supply_shapes = [box for use, shapes in pins.values() if use in ("POWER", "GROUND")
                      for layer, box in shapes if layer == args.band_layer]
     if not band_shapes:
         faults.append(f"no obstruction on {args.band_layer}")
-    for x0, y0, x1, y1 in band_shapes + supply_shapes:
-        if y0 < band_high and y1 > band_low:
-            faults.append(f"{args.band_layer} shape ({x0} {y0} {x1} {y1}) lies in the band")
+    inside = lambda box: box[1] < wide_high and box[3] > wide_low
+    straps = sorted((box for box in supply_shapes if inside(box)), key=lambda box: box[1])
+    if len(straps) != 2 * args.supply_pairs:
+        faults.append(f"{len(straps)} supply shapes on {args.band_layer} in the band, {2 * args.supply_pairs} planned")
+    for x0, y0, x1, y1 in straps:
+        if x1 - x0 < 0.9 * width:
+            faults.append(f"supply shape ({x0} {y0} {x1} {y1}) in the band does not cross the slice")
+    pairs = [(a[1], b[3]) for a, b in zip(straps[0::2], straps[1::2])]
+    outside = [box for box in band_shapes + supply_shapes if inside(box)
+               and not any(low - 1e-6 <= box[1] and box[3] <= high + 1e-6 for low, high in pairs)]
+    for x0, y0, x1, y1 in outside:
+        faults.append(f"{args.band_layer} shape ({x0} {y0} {x1} {y1}) lies in the band outside the supply pairs")
 
     if faults:
         for fault in faults[:20]:
@@ -95,8 +109,9 @@ def main():
         print(f"ABSTRACT FAIL: {len(faults)} faults in {args.lef}")
         sys.exit(1)
     print(f"ABSTRACT PASS: {args.macro} {width} x {height} um, {len(signals)} signal pins on {args.pin_layer} "
-          f"in the band ({band_low:.2f} to {band_high:.2f} um), {args.band_layer} open there with "
-          f"{len(band_shapes)} obstruction shapes and {len(supply_shapes)} supply shapes outside")
+          f"in the band ({band_low:.2f} to {band_high:.2f} um), {args.band_layer} open from {wide_low:.2f} to "
+          f"{wide_high:.2f} um but for {len(pairs)} supply pairs at " + ", ".join(f"{low:.3f}-{high:.3f}" for low, high in pairs)
+          + f", with {len(band_shapes)} obstruction and {len(supply_shapes)} supply shapes in all")
 
 
 if __name__ == "__main__":
