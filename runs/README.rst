@@ -344,6 +344,61 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 16,062 (cells)
      - 115,219
 
+   * - `slice_band_supply <slice_band_supply.rst>`_, trial 1, top
+     - global route
+     - -0.8
+     - -5.4
+     - 2.9
+     - 179
+     -
+     -
+     - 119,492
+   * - `slice_band_supply <slice_band_supply.rst>`_, trial 2, slice
+     - detailed route
+     - 20.7
+     - 0
+     - 9.1
+     -
+     - 0 router
+     -
+     - 62,571
+   * - `slice_band_supply <slice_band_supply.rst>`_, trial 2, top
+     - global route
+     - 4.9
+     - 0
+     - 3.1
+     - 2,634
+     -
+     -
+     - 121,394
+   * - `top_clock_skew_5 <top_clock_skew_5.rst>`_, tree wires at most 80 um (taken back)
+     - extracted after the final stage
+     - -2.5
+     - -2.5
+     - 3.0
+     -
+     - 0 router
+     -
+     - 122,518
+   * - `signoff_release_1_1 <signoff_release_1_1.rst>`_, slice
+     - sign-off, both modes, clean clone
+     - 26.5
+     - 0
+     - 8.9
+     -
+     - 0 router, 0 deck markers
+     - 9,110 (cells)
+     - 62,571
+   * - `signoff_release_1_1 <signoff_release_1_1.rst>`_, top
+     - sign-off, both modes, clean clone
+     - 27.4
+     - 0
+     - 1.1
+     - 1,671
+     - 0 router; 174 deck markers at the slices' register files
+     - 16,283 (cells)
+     - 113,510
+
 Records that decided something without a layout of their own:
 
 * `slice_gatesim_race <slice_gatesim_race.rst>`_: why the sign-off's
@@ -355,6 +410,11 @@ Records that decided something without a layout of their own:
 * `handoff <handoff.rst>`_ and `handoff_timing_gap <handoff_timing_gap.rst>`_:
   the hand-off views, their read-backs, and the top's setup gap between them
   and the sign-off.
+
+The routed slice of release 1.1 (M2 to M6), with its three pairs of supply
+straps across the band (run ``slice_band_supply``):
+
+.. image:: cgd_slice_band_supply.png
 
 The placed slice of the last run:
 
