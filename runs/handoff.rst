@@ -397,3 +397,26 @@ Not checked
 * The negative runs of the LIB pin, the unmerged GDS, the SPEF, the via check
   and the manifest were made by hand, once each, and are not part of
   ``make handoff``.
+
+Release 1.1
+-----------
+
+``make handoff`` ran again in the clean clone of run ``signoff_release_1_1``,
+moved to commit b72cc15, whose abstract check allows the slice's three supply
+pairs in the band (it had stopped the first attempt on be55e9c with nine
+faults, one for each M6 shape of the pairs). No layout stage was rebuilt (each
+took 3 to 12 s to find its signature unchanged). It wrote 44 views and every
+read-back passed; the manifest names commit b72cc152f19b, with
+``runs/signoff.csv`` changed in the working tree by the sign-off runs'
+``--record``, and lists no input changed since any level's sign-off run.
+
+.. code-block:: text
+
+   ABSTRACT PASS: cgd_slice 105.84 x 165.24 um, 673 signal pins on M4 in the band (55.08 to 110.16 um), M6 open from 53.80 to 111.44 um but for 3 supply pairs at 63.240-63.912, 82.140-82.812, 101.040-101.712, with 858 obstruction and 46 supply shapes in all
+   READBACK TIMING func: setup 16.8 ps at SS, hold 3.2 ps at FF
+   READBACK TIMING shift: setup 3479.7 ps at SS, hold 3.2 ps at FF
+   MANIFEST build/handoff/manifest.rst: 44 views, 72 figures, 10 read-back logs, commit b72cc152f19b (dirty)
+
+The top timed from the views reads +16.8 ps of setup at SS in ``func``,
+against the sign-off's +27.4 ps, for the causes of run
+``handoff_timing_gap``.
