@@ -277,7 +277,7 @@ phase moves the sources, and the top's drop figure then no longer holds.
 ``make top-drop`` writes the points from the layout, and the drop must be
 judged again on them.
 
-The block draws 420.8 mW at TT on the bench's workload (``signoff_clean``).
+The block draws 420.7 mW at TT on the bench's workload (``signoff_release_1_1``).
 That analysis counts each slice at 90.1 mW, the figure of its own sign-off,
 because the slice's timing view carries no power. Each memory counts at
 3.0 mW (``signoff/cgd_top_common.toml``, ``signoff/cgd_top.limits.toml``).
@@ -312,8 +312,8 @@ with setup judged at SS (0.63 V, 100 C) and hold at SS and FF
 (``constraints/cgd_top.sdc``, specification section "Timing budgets").
 
 The block's trees, as the project's clock check measures them on the routed
-top ("Morpeth-CGD verification", section "Clock trees", layout of commit
-ef46efc):
+top of release 1.1 (``make top-clock-check`` in run ``signoff_release_1_1``,
+commit be55e9c):
 
 .. list-table::
    :header-rows: 1
@@ -322,18 +322,18 @@ ef46efc):
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - ``clk``
-     - 431.4 to 464.7
-     - 248.6 to 276.6
+     - 372.6 to 426.1
+     - 210.8 to 257.2
    * - ``pclk``
-     - 140.6 to 143.7
-     - 79.8 to 82.7
+     - 132.3 to 134.8
+     - 75.5 to 77.6
 
-The mean ``clk`` arrival at SS is 443.4 ps (``top_clock_skew``). The port
-budgets count from the mean clock arrival at the block's registers, not from
-the clock pin (specification, section "Timing budgets"). The parent must
-therefore read every budget as time after the block's registers see the edge,
-about 443 ps after it reaches the ``clk`` pin at SS, or build its own tree to
-that insertion.
+The mean ``clk`` arrival at SS is 393.5 ps. The port budgets count from the
+mean clock arrival at the block's registers, not from the clock pin
+(specification, section "Timing budgets"). The parent must therefore read
+every budget as time after the block's registers see the edge, about 394 ps
+after it reaches the ``clk`` pin at SS, or build its own tree to that
+insertion.
 
 Note that the SDC files take that reference from ``at_mean_arrival``, which
 they load from the sign-off machine's ``/opt/signoff/sdc.tcl``. A parent flow
@@ -480,44 +480,61 @@ Supply drop between the levels
 The static drop limit is 3% per rail, 1.0% in the slice and 2.0% at the top
 (specification, section "Power grid" of the top). The top's share counts from
 the bumps to the slices' M6 pins and to the strip's cells, and the slice's
-share from its M6 pins to its cells, so the two add up.
+share from its M6 pins to its cells, so the two add up. Since release 1.1 the
+slice's pins include three pairs across the M6 band, which the top feeds from
+M8 by short M7 pieces; the register files that reach into the band draw their
+current from them.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - limit
-     - limit file
+     - analysis
      - VDD
      - VSS
      - run
    * - ``cgd_slice``
      - 1.0%
-     - ``signoff/cgd_slice.limits.toml``
-     - 0.757%
-     - 0.785%
-     - ``signoff_clean``
+     - sign-off, at the cells
+     - 0.544%
+     - 0.457%
+     - ``signoff_release_1_1``
+   * - ``cgd_slice``
+     - 1.0%
+     - layout tool, every instance pin
+     - 0.605%
+     - 0.518%
+     - ``signoff_release_1_1`` (``make slice-power-drop``)
    * - ``cgd_top``
      - 2.0%
-     - ``signoff/cgd_top.limits.toml``
-     - 1.710%
-     - 1.868%
-     - ``signoff_clean``
-   * - sum
+     - sign-off, bumps to the slices' pins and the strip's cells
+     - 1.550%
+     - 1.699%
+     - ``signoff_release_1_1``
+   * - sum, slice by sign-off
      - 3.0%
      -
-     - 2.47%
-     - 2.65%
+     - 2.09%
+     - 2.16%
+     -
+   * - sum, slice by the layout tool
+     - 3.0%
+     -
+     - 2.16%
+     - 2.22%
      -
 
-* Both figures are the sign-off's, on the routed layouts of run
-  ``signoff_clean``, at TT on the workload, and judged at the cells. The ECO
-  slice reads 0.761% and 0.787%, and the top around it 1.710% and
-  1.868%.
-* The layout tool's own analysis of the slice reads 1.90% on VDD at the
-  supply pins of the two register files that reach under the M6 band, where
-  only M5 carries their current (run ``slice_power_drop``). That reading is
-  listed in ``signoff/pending``.
+* The figures are from the routed layouts of run ``signoff_release_1_1``, at
+  TT on the workload. The ECO slice reads 0.544% and 0.458% by sign-off and
+  0.605% and 0.518% by the layout tool; the top around it reads 1.550% and 1.699%, as the frozen top.
+* Release 1.0 read 0.757% and 0.785% at the slice by sign-off, 1.895% and
+  1.584% by the layout tool at the register files' supply pins, and 1.710%
+  and 1.868% at the top: 3.6% on VDD with the layout tool's slice figure.
+  Now the register files' pins read at most 3.4 mV (0.49%) and the worst
+  points are leaf clock buffers beside the macro column; the top's worst
+  points are the slices' middle pairs in the band (u_slice2 on VDD, u_slice1
+  on VSS).
 * The 3% starts at the bumps. What the package and the parent's supply lose
   ahead of them is outside it.
 
@@ -587,36 +604,38 @@ The ECO set keeps the frozen outline, 675 pins and six macros of the slice
 (``slice_eco``), and its abstract differs only in 536 obstruction shapes on
 M2 to M6 (``top_eco``). The top around it keeps the frozen top's outline,
 pins, pin order, logic, clock tree and placement, with no cell changed
-(``signoff_clean``). The ECO slice's setup slack at sign-off is
-12.4 ps against the frozen slice's 26.1 ps (``slice_eco``).
+(``signoff_release_1_1``). The ECO slice's setup slack at sign-off is
+26.3 ps against the frozen slice's 26.5 ps (12.4 and 26.1 ps in release 1.0).
 
 Open items
 ----------
 
-Both slices are signed off (SIGNOFF PASS in run ``signoff_clean``). The items
-below are those of ``signoff/pending``, and the last one adds what the views
-leave open.
+Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_1``). The
+items below are those of ``signoff/pending``, and the last one adds what the
+views leave open.
 
-* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone. The
-  markers (32 of ``M4.S.2`` and 100 of ``M4.W.3``) stand at the pins of the
-  register file ``u_fwd_ram.g_macro[0]`` inside ``u_slice1``, at x = 128.08 to
-  128.22 um and y = 132.78 to 138.11 um, where the top's sign-off does not draw
-  the black box's pins. The slices' own drc reached that spot and the pin
-  edges of all six register files, and passed (run ``drc_cover``).
-* The top's ``clk`` skew is 36.8 ps at SS against the 30 ps limit (27.4 ps at
-  FF), after four attempts (``top_clock_skew``, ``top_clock_skew_4``). Every
-  slice's registers lie within 20 ps of the top's.
-* The layout tool's own drop reading of the slice, 1.90%, against the
-  sign-off's 0.785% (see "Supply drop between the levels").
+* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone.
+  The
+  markers (48 of ``M4.S.2`` and 126 of ``M4.W.3``) stand at register files
+  inside the slices: at the pin edges of ``u_fwd_ram.g_macro[0]``, ``[1]`` and
+  ``u_herm_ram.g_macro[2]`` in ``u_slice1``, ``u_fwd_ram.g_macro[1]`` in
+  ``u_slice2`` and ``u_fwd_ram.g_macro[2]`` in ``u_slice3``, and at the far
+  edge of ``u_herm_ram.g_macro[2]`` in ``u_slice1`` and ``u_slice2``, where the
+  top's sign-off does not draw the black box's pins. The slices' own drc
+  reached the pin edges of all six register files and passed (run
+  ``signoff_release_1_1``); its reach at the far edge was not measured.
+* The top's ``clk`` skew is 53.5 ps at SS and 46.4 ps at FF against the
+  30 ps limit, worse than release 1.0's 36.8 and 27.4 ps; every slice's
+  registers lie within 20 ps of the top's (``top_clock_skew_5``).
 * The top's hold slack at FF is +1.1 ps, into the write data of
-  ``u_cg.u_mem_r``, a memory with a typical view only.
+  ``u_cg.u_mem_diag``, a memory with a typical view only.
 * Timed from the hand-off's own netlist, SPEF and written SDC, the top
-  reads +2.0 ps of setup at SS in ``func``, against the sign-off's +20.9 ps
-  (run ``handoff``). The hand-off SPEF, from the layout tool's extraction,
-  holds about 8% more wire capacitance than the sign-off's, and the layout
-  tool's timer takes slower arcs under the scan_en case analysis (run
-  ``handoff_timing_gap``). A parent timing the top should take the SPEF from
-  its own extraction.
+  reads +16.8 ps of setup at SS in ``func``, against the sign-off's
+  +27.4 ps (run ``handoff``). The hand-off SPEF, from the layout tool's
+  extraction, holds about 8% more wire capacitance than the sign-off's, and
+  the layout tool's timer takes slower arcs under the scan_en case analysis
+  (run ``handoff_timing_gap``). A parent timing the top should take the SPEF
+  from its own extraction.
 * For the chip itself, the memories have no layout, the top has no abstract
   or timing model, the SDC files need the sign-off machine's
   ``at_mean_arrival``, and the drop holds only for the modelled bump array.

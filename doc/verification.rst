@@ -707,7 +707,14 @@ Floorplan and cell checks
 -------------------------
 
 ``flow/check_floorplan.py`` holds the placed slice and its settings to the
-slice's floorplan and scan targets (``make slice-check``).
+slice's floorplan and scan targets (``make slice-check``). Since release 1.1
+it also counts the supply pairs in the widened M6 band against the settings
+(number, width across the core, pitch) and sees that the blockages and the
+pairs leave no strip of the band, high enough for a wire, open across the
+die. The release 1.0 slice fails it (4 straps in the widened band, the pairs'
+pitch, a 0.644 um gap), and so did the first layout of release 1.1, whose
+obstruction left the pairs' heights open beyond the straps' ends (a 1.080 um
+gap, where the router had put a slice wire).
 ``flow/check_top_floorplan.py`` does the same for the placed top
 (``make top-floorplan-check``): the die's aspect (3.5 to 4.5), the slices in
 one row in their planned orientations (R0, R0, MY, MY) and order, the channels
@@ -789,6 +796,35 @@ the hand-off files themselves. The four-state reset simulation is not part of
 release's. Two of the project's checks
 fail there and are listed in ``signoff/pending``: the top's clock skew at SS
 and the layout tool's drop reading of the slices.
+
+Release 1.1
+-----------
+
+Release 1.1 rests on run ``signoff_release_1_1``: one ``make signoff`` from a
+clean clone of commit be55e9c, with the locked limits beside it. It ran the
+same steps as release 1.0's run; its second top run was stopped by hand and
+run again alone in the same clone on the same layouts, as the record says.
+After it, ``make handoff`` ran in the same clone. Before it, the grid was
+judged at placement and global route of both levels with the layout tool's
+power and drop of the slice (``make slice-power-drop-place`` and
+``slice-power-drop-groute``, which write the stage's netlist for the gate-level
+run and estimate wires from the placement; run ``slice_band_supply``).
+
+Checks that release 1.1 adds or changes, each seen to fail once:
+
+* the floorplan check's band items (above);
+* the ECO's cones step stops when its copy of the frozen slice differs from
+  the slice's routed database; it stopped on the copy of an earlier layout;
+* ``eco/except_list.py`` writes the ECO sign-off's except list from the cells
+  that the edit removed; the list of release 1.0 missed 80 of them, which the
+  sign-off's frozen check would have counted.
+
+What was not run for release 1.1: a DRC or LVS of the hand-off files
+themselves, and the four-state reset simulation (the RTL is that of release
+1.0, on which ``tb/run.sh xprop`` passed). The slices' drc with seeds 2 to 6 ran in
+the project's build, on a slice equal to the release's, and passed (run
+``signoff_release_1_1``). One of the project's checks fails and is
+listed in ``signoff/pending``: the top's clock skew at SS and FF.
 
 Continuous integration
 ----------------------
