@@ -1,5 +1,5 @@
 Sign-off of release 1.1 from a clean clone (run ``signoff_release_1_1``)
-=======================================================================
+========================================================================
 
 One ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit
 be55e9c, with an empty build folder, an empty HOME and the locked limits
