@@ -31,9 +31,10 @@ proc estimate_wires_by_rules {rules} {
 
 # CLOCK TREE WITH COPIED CLOCK GATES
 # Clock gates may be copied per sink cluster, so that no gate is clocked far ahead
-# of the registers it feeds.
+# of the registers it feeds. The tree is balanced for its sinks alone: it puts
+# no skew on purpose into the tree for the data paths.
 proc build_clock_tree_cloning_gates {args} {
-  clock_tree_synthesis {*}$args -clone_clock_gates
+  clock_tree_synthesis {*}$args -clone_clock_gates -no_timing
 }
 
 # SETUP REPAIR IN SMALL STEPS
@@ -54,4 +55,17 @@ proc repair_hold_of_missing_ends {args} {
 # marked dont_touch stay as they are.
 proc repair_setup_rebuilding_logic {args} {
   repair_timing {*}$args -remap
+}
+
+# TRIALS
+# A step that can be taken back: the design, its wiring and its parasitics
+# return to what they were when the trial began.
+proc begin_layout_trial {} {
+  begin_trial
+}
+proc keep_layout_trial {} {
+  end_trial -keep
+}
+proc undo_layout_trial {} {
+  end_trial -undo
 }
