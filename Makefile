@@ -61,6 +61,8 @@ slice-final: $(SLICE)/11_final.odb
 # Every model is written in a session with its corner alone.
 SLICE_VIEWS_SDC := constraints/cgd_slice_views.sdc
 SLICE_CORNERS := SS TT FF
+# The kit's memories without a layout, whose LEF pins the slice's GDS view draws
+SLICE_BLACK_BOX_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 # $(call slice_views,DIR)
 define slice_views
@@ -77,10 +79,11 @@ $(1)/cgd_slice_%.lib: $(1)/timing_model_%.sig
 	$$(call place_and_route,slice,$(1),timing_model_$$*,slice/timing_model,$(SLICE_VIEWS_SDC),IN_DB=$(1)/11_final.odb VIEW_CORNER=$$*)
 
 $(1)/view_gds.sig: $(1)/11_final.odb FORCE
-	@$(SIGN) $$@ $(1)/11_final.gds flow/slice/view_gds.py
+	@$(SIGN) $$@ $(1)/11_final.gds flow/slice/view_gds.py $(SLICE_BLACK_BOX_LEFS)
 
 $(1)/final.gds: $(1)/view_gds.sig
-	klayout -zz -r flow/slice/view_gds.py -rd layout=$(1)/11_final.gds -rd out=$$@ > $(1)/view_gds.log 2>&1 \
+	klayout -zz -r flow/slice/view_gds.py -rd layout=$(1)/11_final.gds -rd out=$$@ \
+	  -rd pins="$(foreach lef,$(SLICE_BLACK_BOX_LEFS),$(basename $(notdir $(lef)))=$(lef))" > $(1)/view_gds.log 2>&1 \
 	  || { tail -5 $(1)/view_gds.log; exit 1; }
 	@grep -h "^VIEW" $(1)/view_gds.log
 
