@@ -380,6 +380,15 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router
      -
      - 122,518
+   * - `top_clock_skew_6 <top_clock_skew_6.rst>`_, tree for the sinks alone, ECO rounds as trials
+     - extracted after the final stage
+     - 10.0
+     - 0
+     - 3.1
+     -
+     - 0 router
+     -
+     - 122,243
    * - `signoff_release_1_1 <signoff_release_1_1.rst>`_, slice
      - sign-off, both modes, clean clone
      - 26.5
@@ -407,6 +416,8 @@ Records that decided something without a layout of their own:
   the layout tool, beside the sign-off's.
 * `drc_cover <drc_cover.rst>`_: drc at the register files' pins, at the top
   and over six draws of the slices' windows.
+* `drc_view_pins <drc_view_pins.rst>`_: the register files' LEF pins drawn
+  in the slice's GDS view, and what the top's drc reads then.
 * `handoff <handoff.rst>`_ and `handoff_timing_gap <handoff_timing_gap.rst>`_:
   the hand-off views, their read-backs, and the top's setup gap between them
   and the sign-off.

@@ -17,6 +17,10 @@ estimate_parasitics -placement
 # A clock gate of a wide bank stood at the head of its own subtree, up to 260 ps
 # ahead of its registers, which left its enable path 160 ps short. The gates
 # are copied by cluster, so that each copy sits near its registers.
+# The tree is balanced for its sinks alone. Built with an eye on the data paths,
+# it held skew on purpose (the builder kept 52 ps back for what routing may add
+# to such a tree, over the 30 ps limit), and the routed top read 53.5 ps of skew
+# at SS; balanced alone, 36.6 ps (run top_clock_skew_6).
 build_clock_tree_cloning_gates -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 
 # Latest clock arrival at the top's registers (mean and range), at each slice's

@@ -46,8 +46,22 @@ proc buffer_slow_loads {round} {
 # Each round repairs on the routed layout's extraction, legalizes only the new and
 # resized cells around the cells in place, and routes again only their nets. A
 # second round takes the paths that the first round's new wires moved.
+# Worst setup slack at SS and worst hold slack at either corner.
+proc worst_slacks {} {
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+  list $setup $hold
+}
+
+# A round is kept unless it leaves a setup or hold miss that is new or deeper
+# than before it. With nothing repaired, ending the incremental global route
+# still moved some 5,900 nets off congested edges and the detailed router
+# rerouted 3,400 of them, which once took a path in the scaling unit from
+# +9.7 ps to -3.6 ps; such a round is taken back, wires and parasitics too.
 proc eco_round {round} {
   global block out_dir signal_layers clock_layers platform_dir eco_setup_margin eco_hold_margin
+  set before [worst_slacks]
+  begin_layout_trial
   set placed [dict create]
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -99,6 +113,18 @@ proc eco_round {round} {
   detailed_route -output_drc $out_dir/10_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set after [worst_slacks]
+  set worse {}
+  foreach kind {setup hold} was $before now $after {
+    if {$now < 0 && $now < $was} { lappend worse [format "%s %.1f ps to %.1f ps" $kind [sta::time_sta_ui $was] [sta::time_sta_ui $now]] }
+  }
+  if {[llength $worse]} {
+    undo_layout_trial
+    puts "ECO round $round: taken back, [join $worse {, }]"
+  } else {
+    keep_layout_trial
+    puts "ECO round $round: kept"
+  }
   stage_report 10_eco_round_$round
 }
 
