@@ -128,7 +128,23 @@ proc eco_round {round} {
   stage_report 10_eco_round_$round
 }
 
+# ENDS FED BY THE SLICES
+# Their registers' clock pins get the hold uncertainty of slice_end_hold_uncertainty
+# while the rounds repair (see flow/top/settings.tcl).
+set slice_outputs [get_pins -of_objects [get_cells $slice_instances] -filter "direction==output"]
+set capture_pins [dict create]
+foreach end [get_fanout -from $slice_outputs -endpoints_only -flat] {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $end] -filter "is_clock"] {
+    dict set capture_pins [get_full_name $pin] $pin
+  }
+}
+puts "ECO: [dict size $capture_pins] register clock pins behind the slices' outputs get a hold uncertainty of $slice_end_hold_uncertainty ps"
+set_clock_uncertainty -hold $slice_end_hold_uncertainty [dict values $capture_pins]
+
 eco_round 1
 eco_round 2
+
+# The constraints' own uncertainty again, for the stage's figures
+unset_clock_uncertainty -hold [dict values $capture_pins]
 stage_report 10_eco
 save_stage 10_eco

@@ -155,6 +155,14 @@ set hold_margin 3                      ;# ps
 # ECO
 set eco_setup_margin 15                ;# ps, on the routed layout's extraction
 set eco_hold_margin 3                  ;# ps; at 10 ps the first round took 7,686 buffers for 715 ends
+# The sign-off read hold at FF 8.4 ps tighter than the routed layout's own
+# extraction on a path from u_slice2/ul_data[328] into the uplink station
+# behind its clock gate, where 157 ps of the capture clock's tree is not shared
+# with the launch at the slice's pin and came out about 7% slower there (run
+# top_clock_skew_6). The registers that the slices' outputs reach are repaired
+# with this much hold uncertainty at their clock pins, the constraints' 8 ps
+# and 7 ps more, in the ECO rounds alone.
+set slice_end_hold_uncertainty 15      ;# ps
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
