@@ -389,6 +389,15 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router
      -
      - 122,243
+   * - `top_clock_skew_6 <top_clock_skew_6.rst>`_, and hold repair behind the slices (release 1.1)
+     - extracted after the final stage
+     - 9.7
+     - 0
+     - 3.1
+     -
+     - 0 router
+     -
+     - 122,282
    * - `signoff_release_1_1 <signoff_release_1_1.rst>`_, slice
      - sign-off, both modes, clean clone
      - 26.5
@@ -407,6 +416,24 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router; 174 deck markers at the slices' register files
      - 16,283 (cells)
      - 113,510
+   * - `signoff_release_1_1_rc2 <signoff_release_1_1_rc2.rst>`_, slice
+     - sign-off, both modes, clean clone
+     - 26.5
+     - 0
+     - 8.9
+     -
+     - 0 router, 0 deck markers
+     - 9,110 (cells)
+     - 62,571
+   * - `signoff_release_1_1_rc2 <signoff_release_1_1_rc2.rst>`_, top
+     - sign-off, both modes, clean clone
+     - 16.4
+     - 0
+     - 1.0
+     -
+     - 0 router; 64 deck markers inside the slices' register files
+     - 16,588 (cells)
+     - 117,433
 
 Records that decided something without a layout of their own:
 

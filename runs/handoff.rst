@@ -420,3 +420,27 @@ read-back passed; the manifest names commit b72cc152f19b, with
 The top timed from the views reads +16.8 ps of setup at SS in ``func``,
 against the sign-off's +27.4 ps, for the causes of run
 ``handoff_timing_gap``.
+
+Release 1.1, second candidate
+-----------------------------
+
+``make handoff`` ran in the clean clone of run ``signoff_release_1_1_rc2``
+at commit 724abc7, after both top sign-off runs. No layout stage was rebuilt
+(each took 2 to 9 s to find its signature unchanged). It wrote 44 views and
+every read-back passed (the spoiled copies failed, as they must); the
+manifest names commit 724abc708b66, with ``runs/signoff.csv`` changed in the
+working tree by the sign-off runs' ``--record``, and lists no input changed
+since any level's sign-off run. The slice's GDS view now holds the register
+files' LEF pins (run ``drc_view_pins``).
+
+.. code-block:: text
+
+   ABSTRACT PASS: cgd_slice 105.84 x 165.24 um, 673 signal pins on M4 in the band (55.08 to 110.16 um), M6 open from 53.80 to 111.44 um but for 3 supply pairs at 63.240-63.912, 82.140-82.812, 101.040-101.712, with 858 obstruction and 46 supply shapes in all
+   READBACK TIMING func: setup 9.7 ps at SS, hold 3.3 ps at FF
+   READBACK TIMING shift: setup 3480.9 ps at SS, hold 3.3 ps at FF
+   MANIFEST build/handoff/manifest.rst: 44 views, 72 figures, 10 read-back logs, commit 724abc708b66 (dirty)
+
+The top timed from the views reads +9.7 ps of setup at SS in ``func``
+(+9.6 ps around the ECO slice), against the sign-off's +16.4 ps, for the
+causes of run ``handoff_timing_gap``; hold reads +3.3 ps against the
+sign-off's +1.0 ps.

@@ -75,12 +75,58 @@ incremental global route had by then already taken wires off, and the final
 stage found 5,904 wiring faults and hold at -29.7 ps. The trial takes those
 back too.
 
+Hold at the slices' outputs
+---------------------------
+
+The clean sign-off of this tree (first top step of run
+``signoff_release_1_1_rc2``, commit 2c7a994) failed ``slack``: hold at FF
+-0.4 ps on two ends, from ``u_slice2/ul_data[328]`` into
+``u_ul.g_station[2].data[328]``. The routed layout's own extraction read that
+path at +7.95 ps. Stage by stage the sign-off's clock delays at FF came out
+about 7% longer, and the capture clock runs 157 ps through the station's clock
+gate and four levels that the launch at the slice's pin does not share; the
+launch is the slice's timing view, whose clock-to-output both read alike
+(159.4 ps). The ECO rounds had padded only the ends under 3 ps. Two fixes
+were timed with the sign-off's ``slack`` alone on the project's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO hold repair
+     - cells added
+     - skew SS / FF (ps)
+     - flow setup / hold (ps)
+     - sign-off setup / hold (ps)
+   * - every end under 3 ps (as before)
+     - 17
+     - 36.6 / 30.7
+     - +10.0 / +3.1
+     - +16.5 / -0.4 (two ends)
+   * - every end under 10 ps
+     - 600
+     - 38.2 / 31.8
+     - +7.8 / +8.4
+     - +14.9 / +5.3
+   * - every end under 3 ps, with 15 ps of hold uncertainty (the
+       constraints' 8 ps and 7 ps more) at the 1,543 register clock pins
+       behind the slices' outputs
+     - 56
+     - 36.5 / 30.7
+     - +9.7 / +3.1
+     - +16.4 / +1.0
+
+Padding every end rerouted enough to move the clock wires of the late
+``u_rx_in`` leaf (skew 38.2 ps); the repair aimed at the ends behind the
+slices closed the miss and left the tree as it was. The third row is the
+flow of release 1.1.
+
 Result
 ------
 
-The tree is built for its sinks alone and the ECO rounds are trials (commit
-following this record). The skew at SS, 36.6 ps, is no worse than release
-1.0's 36.8 ps; at FF, 30.7 ps, it is 3.3 ps worse than release 1.0's 27.4 ps,
-and both are over the project's 30 ps limit of ``make top-clock-check``, which
-stays open in ``signoff/pending``. The sign-off figures of the new tree are in
-the release run's record.
+The tree is built for its sinks alone, the ECO rounds are trials, and the
+registers behind the slices are repaired with the larger hold uncertainty
+(commits 2c7a994 and 724abc7). The skew at SS, 36.5 ps, is no worse than
+release 1.0's 36.8 ps; at FF, 30.7 ps, it is 3.3 ps worse than release 1.0's
+27.4 ps, and both are over the project's 30 ps limit of
+``make top-clock-check``, which stays open in ``signoff/pending``. The
+sign-off figures are in run ``signoff_release_1_1_rc2``.
