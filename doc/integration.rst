@@ -277,7 +277,7 @@ phase moves the sources, and the top's drop figure then no longer holds.
 ``make top-drop`` writes the points from the layout, and the drop must be
 judged again on them.
 
-The block draws 420.7 mW at TT on the bench's workload (``signoff_release_1_1``).
+The block draws 420.7 mW at TT on the bench's workload (``signoff_release_1_1_rc2``).
 That analysis counts each slice at 90.1 mW, the figure of its own sign-off,
 because the slice's timing view carries no power. Each memory counts at
 3.0 mW (``signoff/cgd_top_common.toml``, ``signoff/cgd_top.limits.toml``).
@@ -312,8 +312,8 @@ with setup judged at SS (0.63 V, 100 C) and hold at SS and FF
 (``constraints/cgd_top.sdc``, specification section "Timing budgets").
 
 The block's trees, as the project's clock check measures them on the routed
-top of release 1.1 (``make top-clock-check`` in run ``signoff_release_1_1``,
-commit be55e9c):
+top of release 1.1 (``make top-clock-check`` in run
+``signoff_release_1_1_rc2``, commit 724abc7):
 
 .. list-table::
    :header-rows: 1
@@ -322,16 +322,16 @@ commit be55e9c):
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - ``clk``
-     - 372.6 to 426.1
-     - 210.8 to 257.2
+     - 391.8 to 428.3
+     - 234.5 to 265.2
    * - ``pclk``
-     - 132.3 to 134.8
-     - 75.5 to 77.6
+     - 112.9 to 117.7
+     - 63.8 to 67.3
 
-The mean ``clk`` arrival at SS is 393.5 ps. The port budgets count from the
+The mean ``clk`` arrival at SS is 409.1 ps. The port budgets count from the
 mean clock arrival at the block's registers, not from the clock pin
 (specification, section "Timing budgets"). The parent must therefore read
-every budget as time after the block's registers see the edge, about 394 ps
+every budget as time after the block's registers see the edge, about 409 ps
 after it reaches the ``clk`` pin at SS, or build its own tree to that
 insertion.
 
@@ -499,19 +499,19 @@ current from them.
      - sign-off, at the cells
      - 0.544%
      - 0.457%
-     - ``signoff_release_1_1``
+     - ``signoff_release_1_1_rc2``
    * - ``cgd_slice``
      - 1.0%
      - layout tool, every instance pin
      - 0.605%
      - 0.518%
-     - ``signoff_release_1_1`` (``make slice-power-drop``)
+     - ``signoff_release_1_1_rc2`` (``make slice-power-drop``)
    * - ``cgd_top``
      - 2.0%
      - sign-off, bumps to the slices' pins and the strip's cells
      - 1.550%
      - 1.699%
-     - ``signoff_release_1_1``
+     - ``signoff_release_1_1_rc2``
    * - sum, slice by sign-off
      - 3.0%
      -
@@ -525,7 +525,7 @@ current from them.
      - 2.22%
      -
 
-* The figures are from the routed layouts of run ``signoff_release_1_1``, at
+* The figures are from the routed layouts of run ``signoff_release_1_1_rc2``, at
   TT on the workload. The ECO slice reads 0.544% and 0.458% by sign-off and
   0.605% and 0.518% by the layout tool; the top around it reads 1.550% and 1.699%, as the frozen top.
 * Release 1.0 read 0.757% and 0.785% at the slice by sign-off, 1.895% and
@@ -582,9 +582,13 @@ it).
 Note these points about the views:
 
 * The kit has no layout for the memories. In the top's GDS, which holds the
-  slices' own, the cells ``fakeram7_64x256``, ``fakeram_256x128`` and
-  ``fakeregfile_128x64`` are empty (``build/cgd_top/final.gds``, read with
-  KLayout), and the chip's memory layouts must go into them. The memories
+  slices' own, the cells ``fakeram7_64x256`` and ``fakeram_256x128`` are
+  empty, and ``fakeregfile_128x64`` holds only its LEF pins on M4, signal and
+  supply, which the slice's GDS view draws so that the slice's wires and vias
+  end on metal (``build/cgd_top/final.gds``, read with KLayout; run
+  ``drc_view_pins``). The chip's memory layouts must replace these cells; the
+  kit's LEF of the register file puts its supply stripes 24 nm from its signal
+  pins, which the deck's 40 nm spacing fails in the top's GDS. The memories
   have typical timing views only, so the constraints derate them by 10% at
   both levels.
 * The slice's timing models come from its routed layout with extracted wires
@@ -604,34 +608,31 @@ The ECO set keeps the frozen outline, 675 pins and six macros of the slice
 (``slice_eco``), and its abstract differs only in 536 obstruction shapes on
 M2 to M6 (``top_eco``). The top around it keeps the frozen top's outline,
 pins, pin order, logic, clock tree and placement, with no cell changed
-(``signoff_release_1_1``). The ECO slice's setup slack at sign-off is
+(``signoff_release_1_1_rc2``). The ECO slice's setup slack at sign-off is
 26.3 ps against the frozen slice's 26.5 ps (12.4 and 26.1 ps in release 1.0).
 
 Open items
 ----------
 
-Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_1``). The
-items below are those of ``signoff/pending``, and the last one adds what the
-views leave open.
+Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_1_rc2``).
+The items below are those of ``signoff/pending``, and the last one adds what
+the views leave open.
 
-* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone.
-  The
-  markers (48 of ``M4.S.2`` and 126 of ``M4.W.3``) stand at register files
-  inside the slices: at the pin edges of ``u_fwd_ram.g_macro[0]``, ``[1]`` and
-  ``u_herm_ram.g_macro[2]`` in ``u_slice1``, ``u_fwd_ram.g_macro[1]`` in
-  ``u_slice2`` and ``u_fwd_ram.g_macro[2]`` in ``u_slice3``, and at the far
-  edge of ``u_herm_ram.g_macro[2]`` in ``u_slice1`` and ``u_slice2``, where the
-  top's sign-off does not draw the black box's pins. The slices' own drc
-  reached the pin edges of all six register files and passed (run
-  ``signoff_release_1_1``); its reach at the far edge was not measured.
-* The top's ``clk`` skew is 53.5 ps at SS and 46.4 ps at FF against the
-  30 ps limit, worse than release 1.0's 36.8 and 27.4 ps; every slice's
-  registers lie within 20 ps of the top's (``top_clock_skew_5``).
-* The top's hold slack at FF is +1.1 ps, into the write data of
-  ``u_cg.u_mem_diag``, a memory with a typical view only.
+* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone: 64
+  and 88 ``M4.S.2`` markers inside the register files' outlines in the slices, each
+  an edge 24 nm long between a supply stripe of the kit's LEF of
+  ``fakeregfile_128x64`` and the signal pin beside it, on which the router's
+  wire ends. The kit's LEF draws them 24 nm apart, under the deck's 40 nm, and
+  the kit has no layout for the register file; the slice's own drc on the
+  same view passed (runs ``drc_view_pins`` and ``signoff_release_1_1_rc2``).
+* The top's ``clk`` skew is 36.5 ps at SS and 30.7 ps at FF against the
+  30 ps limit (release 1.0: 36.8 and 27.4 ps); every slice's registers lie
+  within 11.9 ps of the top's (``top_clock_skew_6``).
+* The top's hold slack at FF is +1.0 ps (+0.8 ps around the ECO slice), into
+  the scan input of ``u_cg.w_word[409]``.
 * Timed from the hand-off's own netlist, SPEF and written SDC, the top
-  reads +16.8 ps of setup at SS in ``func``, against the sign-off's
-  +27.4 ps (run ``handoff``). The hand-off SPEF, from the layout tool's
+  reads +9.7 ps of setup at SS in ``func``, against the sign-off's
+  +16.4 ps (run ``handoff``). The hand-off SPEF, from the layout tool's
   extraction, holds about 8% more wire capacitance than the sign-off's, and
   the layout tool's timer takes slower arcs under the scan_en case analysis
   (run ``handoff_timing_gap``). A parent timing the top should take the SPEF

@@ -181,8 +181,8 @@ the estimate, against 16% over at LANES = 8. LANES stays at 8, since the RTL is
 frozen at that value and only it meets 64 cycles a subcarrier. The planned size
 is therefore corrected to 365,000 cells as placed (62,500 a slice and 115,000
 in the top), and ``make cells-check`` holds the count within 5% of it.
-Release 1.1 counts 363,794 cells as placed (62,571 a slice and 113,510 in
-the top, run ``signoff_release_1_1``), 0.3% under the corrected plan.
+Release 1.1 counts 367,717 cells as placed (62,571 a slice and 117,433 in
+the top, run ``signoff_release_1_1_rc2``), 0.7% over the corrected plan.
 
 Number formats
 --------------
@@ -966,6 +966,12 @@ clock wire came out about twice as slow as extracted, and a tree balanced on
 them reached ``u_slice0`` and ``u_slice3`` 23 and 29 ps before the top's
 registers once routed. Taking the memories off the tree and hanging each on a
 buffer of its own, as first built, spread them over 147 ps.
+
+The top's tree is balanced for its sinks alone, with no skew put in on purpose
+for the data paths. A tree built with an eye on the data paths held such skew,
+and its builder kept back for routing more than the whole 30 ps limit; the
+routed top then read 53.5 ps at the slow corner (run ``top_clock_skew_6``).
+The paths that the balanced tree leaves short are closed by setup repair.
 
 Across the hierarchy, the registers of a slice are reached at the top's arrival
 at its clock pin plus the slice's own insertion delay. The slice's check

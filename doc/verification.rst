@@ -576,24 +576,24 @@ report.
      - skew (ps)
      - result
    * - slice, ``clk``, SS
-     - 197.6 to 216.9
-     - 19.4
+     - 197.5 to 216.6
+     - 19.1
      - pass
    * - slice, ``clk``, FF
-     - 114.2 to 126.4
-     - 12.2
+     - 113.7 to 126.1
+     - 12.4
      - pass
    * - top, ``clk``, SS
-     - 431.4 to 464.7
-     - 33.3
+     - 391.8 to 428.3
+     - 36.5
      - fail
    * - top, ``clk``, FF
-     - 248.6 to 276.6
-     - 28.0
-     - pass
+     - 234.5 to 265.2
+     - 30.7
+     - fail
    * - top, ``pclk``, SS and FF
-     - 140.6 to 143.7, 79.8 to 82.7
-     - 3.1, 2.9
+     - 112.9 to 117.7, 63.8 to 67.3
+     - 4.8, 3.4
      - pass
 
 Neither level's constraints set a transition limit on clock paths, so there
@@ -601,10 +601,14 @@ is no clock-slew check of the project's own; the kit's Liberty limits hold for
 clock pins as for others, and the sign-off command's electrical check judges
 them.
 
-These are the figures of the layout of commit ef46efc. On the first routed
-top the memories spanned most of a skew of 146.9 ps (run ``top_tree_and_grid``).
-Across the hierarchy every slice's registers lie within 20 ps of the top's at
-both corners. The skew at SS is listed in ``signoff/pending``.
+These are the figures of release 1.1's layouts (run
+``signoff_release_1_1_rc2``, commit 724abc7), whose top tree is balanced for
+its sinks alone (run ``top_clock_skew_6``; release 1.0's top read 33.3 and
+28.0 ps on the layout of commit ef46efc, and 36.8 and 27.4 ps in its clean
+run). On the first routed top the memories spanned most of a skew of
+146.9 ps (run ``top_tree_and_grid``). Across the hierarchy every slice's
+registers lie within 11.9 ps of the top's at both corners. The top's skew at
+SS and FF is listed in ``signoff/pending``.
 On the slice, a copy with one leaf buffer of the tree removed fails with 42
 unclocked registers, a skew limit of 15 ps fails, and a missing parasitics
 folder fails both corners.
@@ -800,15 +804,18 @@ and the layout tool's drop reading of the slices.
 Release 1.1
 -----------
 
-Release 1.1 rests on run ``signoff_release_1_1``: one ``make signoff`` from a
-clean clone of commit be55e9c, with the locked limits beside it. It ran the
-same steps as release 1.0's run; its second top run was stopped by hand and
-run again alone in the same clone on the same layouts, as the record says.
-After it, ``make handoff`` ran in the same clone. Before it, the grid was
-judged at placement and global route of both levels with the layout tool's
-power and drop of the slice (``make slice-power-drop-place`` and
-``slice-power-drop-groute``, which write the stage's netlist for the gate-level
-run and estimate wires from the placement; run ``slice_band_supply``).
+Release 1.1 rests on run ``signoff_release_1_1_rc2``: one ``make signoff``
+from a clean clone of commit 2c7a994, with the locked limits beside it, whose
+top missed hold by 0.4 ps; in the same clone, moved to commit 724abc7, which
+changes only the top's ECO stage, every top step ran again, the two top
+sign-off runs side by side, and ``make handoff`` ran after them. The record
+says which steps ran where. The first candidate, run ``signoff_release_1_1``
+on commit be55e9c, rebuilt the same slices. Before it, the grid was judged at
+placement and global route of both levels with the layout tool's power and
+drop of the slice (``make slice-power-drop-place`` and
+``slice-power-drop-groute``, which write the stage's netlist for the
+gate-level run and estimate wires from the placement; run
+``slice_band_supply``).
 
 Checks that release 1.1 adds or changes, each seen to fail once:
 
@@ -817,14 +824,21 @@ Checks that release 1.1 adds or changes, each seen to fail once:
   the slice's routed database; it stopped on the copy of an earlier layout;
 * ``eco/except_list.py`` writes the ECO sign-off's except list from the cells
   that the edit removed; the list of release 1.0 missed 80 of them, which the
-  sign-off's frozen check would have counted.
+  sign-off's frozen check would have counted;
+* the slice's GDS view stops on a LEF rectangle it cannot read, on a macro
+  that the GDS lacks and on a cell that already has a layout (run
+  ``drc_view_pins``);
+* the top's ECO round takes itself back when it leaves a new or deeper miss;
+  it took back a round that had left setup at -3.6 ps (run
+  ``top_clock_skew_6``).
 
 What was not run for release 1.1: a DRC or LVS of the hand-off files
 themselves, and the four-state reset simulation (the RTL is that of release
-1.0, on which ``tb/run.sh xprop`` passed). The slices' drc with seeds 2 to 6 ran in
-the project's build, on a slice equal to the release's, and passed (run
-``signoff_release_1_1``). One of the project's checks fails and is
-listed in ``signoff/pending``: the top's clock skew at SS and FF.
+1.0, on which ``tb/run.sh xprop`` passed). The slices' drc with seeds 2 to 6
+ran on the first candidate's slice, whose layout is this release's, and passed
+(run ``signoff_release_1_1``); on this release's GDS view, the default draw
+and seed 6 passed (run ``drc_view_pins``). One of the project's checks fails
+and is listed in ``signoff/pending``: the top's clock skew at SS and FF.
 
 Continuous integration
 ----------------------
@@ -832,8 +846,12 @@ Continuous integration
 ``.ci/run`` installs ``make`` and ``tcl`` from Debian's packages where they are
 missing, checks for the other commands that CI needs and runs ``make ci``. Each
 step stops the run on a failure and prints its time. For release 1.1, on a
-clean clone of commit 90ed315 with an empty build folder and an empty HOME,
-with nothing else running, every one of its 30 steps passed in 29 minutes. From an empty build and
+clean clone of commit 724abc7 with an empty build folder and an empty HOME,
+every one of its 26 steps passed in about 23 minutes (08:05 to 08:29 on
+2026-12-25), at a lower priority beside the top's sign-off run of
+``signoff_release_1_1_rc2``; a first start beside both top runs was stopped
+when the machine ran out of memory. On the first candidate (commit 90ed315),
+with nothing else running, the same steps passed in 29 minutes. From an empty build and
 an empty HOME on a clean clone of commit 3f99b7e, with the whole sign-off run
 of that day beside it on the same machine, the run took 46 minutes:
 
