@@ -163,6 +163,7 @@ ci:
 	$(call ci_step,top equivalence,$(MAKE) --no-print-directory top-equiv)
 	$(call ci_step,top scan shift,$(MAKE) --no-print-directory top-scan-sim)
 	$(call ci_step,slice clock tree,$(MAKE) --no-print-directory slice-clock-check)
+	$(call ci_step,top clock tree,$(MAKE) --no-print-directory top-clock-check)
 	$(call ci_step,cells and SLVT share,$(MAKE) --no-print-directory cells-check)
 	$(call ci_step,ECO layout,$(MAKE) --no-print-directory eco-layout)
 	$(call ci_step,ECO frozen check,$(MAKE) --no-print-directory eco-check)
@@ -361,7 +362,7 @@ $(TOP_ECO)/slice_changes.tcl: $(TOP_ECO)/slice_changes.sig
 	  --new-lef $(ECO)/cgd_slice.lef --block cgd_slice --out $@
 
 $(eval $(call top_stage,10_relink,top/relink,$(TOP)/10_eco.odb $(TOP_ECO)/slice_changes.tcl,IN_DB=$(TOP)/10_eco.odb CHANGES=$(TOP_ECO)/slice_changes.tcl,$(TOP_ECO),$(ECO)))
-$(eval $(call top_stage,10_eco,top/eco,$(TOP_ECO)/10_relink.odb,IN_DB=$(TOP_ECO)/10_relink.odb,$(TOP_ECO),$(ECO)))
+$(eval $(call top_stage,10_eco,top/eco,$(TOP_ECO)/10_relink.odb flow/top/clock_balance.tcl,IN_DB=$(TOP_ECO)/10_relink.odb,$(TOP_ECO),$(ECO)))
 $(eval $(call top_stage,11_final,top/final,$(TOP_ECO)/10_eco.odb flow/top/constraint_gaps.tcl,IN_DB=$(TOP_ECO)/10_eco.odb,$(TOP_ECO),$(ECO)))
 $(eval $(call top_gds,$(TOP_ECO),$(ECO)))
 

@@ -27,7 +27,7 @@ $(or $(5),$(TOP))/$(1).sig: $(3) FORCE
 
 $(or $(5),$(TOP))/$(1).odb: $(or $(5),$(TOP))/$(1).sig
 	$$(call place_and_route,top,$(or $(5),$(TOP)),$(1),$(2),$(TOP_FLOW_SDC),SLICE_DIR=$(or $(6),$(SLICE_DIR)) $(4))
-	@grep -h "^OUTLINE\|^SLICE\|^MACRO\|^BAND\|^PINS\|^GRID\|^SCAN\|^FIGURES\|^M6 BAND\|^OVERFLOW\|^ECO\|^RELINK" $(or $(5),$(TOP))/$(1).log || true
+	@grep -h "^OUTLINE\|^SLICE\|^MACRO\|^BAND\|^PINS\|^GRID\|^SCAN\|^FIGURES\|^M6 BAND\|^OVERFLOW\|^ECO\|^RELINK\|^CLOCK BALANCE" $(or $(5),$(TOP))/$(1).log || true
 endef
 
 $(eval $(call top_stage,1_floorplan,top/floorplan,$(TOP)/synth.v,NETLIST=$(TOP)/synth.v))
@@ -40,7 +40,7 @@ $(eval $(call top_stage,7_place,top/place,$(TOP)/6_scan_stitch.odb,IN_DB=$(TOP)/
 $(eval $(call top_stage,8_cts,top/cts,$(TOP)/7_place.odb,IN_DB=$(TOP)/7_place.odb))
 $(eval $(call top_stage,9_global_route,top/global_route,$(TOP)/8_cts.odb,IN_DB=$(TOP)/8_cts.odb))
 $(eval $(call top_stage,10_detail_route,detail_route,$(TOP)/9_global_route.odb,IN_DB=$(TOP)/9_global_route.odb))
-$(eval $(call top_stage,10_eco,top/eco,$(TOP)/10_detail_route.odb,IN_DB=$(TOP)/10_detail_route.odb))
+$(eval $(call top_stage,10_eco,top/eco,$(TOP)/10_detail_route.odb flow/top/clock_balance.tcl,IN_DB=$(TOP)/10_detail_route.odb))
 $(eval $(call top_stage,11_final,top/final,$(TOP)/10_eco.odb flow/top/constraint_gaps.tcl,IN_DB=$(TOP)/10_eco.odb))
 
 # GDS

@@ -128,6 +128,17 @@ proc eco_round {round} {
   stage_report 10_eco_round_$round
 }
 
+# CLOCK BALANCE
+# The late branches of the routed tree are made faster, cell by cell, without a
+# wire moving (flow/top/clock_balance.tcl), before the rounds, so that the rounds
+# repair what the new arrivals do to hold. The target lies 2 ps inside the skew
+# limit, for the slices' clock pins, which the balance does not count.
+source flow/top/clock_balance.tcl
+set clock_balance_target [expr {$cts_max_skew - 2}]
+set balanced [balance_clock_tree clk $clock_balance_target 4]
+puts "ECO: [llength $balanced] clock tree cells made faster"
+stage_report 10_eco_balanced
+
 # ENDS FED BY THE SLICES
 # Their registers' clock pins get the hold uncertainty of slice_end_hold_uncertainty
 # while the rounds repair (see flow/top/settings.tcl).
@@ -146,5 +157,23 @@ eco_round 2
 
 # The constraints' own uncertainty again, for the stage's figures
 unset_clock_uncertainty -hold [dict values $capture_pins]
+
+# The rounds' new wires can move clock wires too: the tree is balanced again where
+# it left the target, and that is taken back if it leaves a new or deeper miss.
+set before [worst_slacks]
+set rebalanced [balance_clock_tree clk $clock_balance_target 4]
+set after [worst_slacks]
+set worse 0
+foreach was $before now $after {
+  if {$now < 0 && $now < $was} { set worse 1 }
+}
+if {$worse} {
+  foreach cell $rebalanced {
+    replace_cell [get_cells $cell] [lindex [get_lib_cells */[regsub {_SL$} [get_property [get_cells $cell] ref_name] _L]] 0]
+  }
+  puts "ECO: the second balance of the clock tree is taken back, [llength $rebalanced] cells"
+} else {
+  puts "ECO: [llength $rebalanced] more clock tree cells made faster after the rounds"
+}
 stage_report 10_eco
 save_stage 10_eco
