@@ -973,6 +973,20 @@ and its builder kept back for routing more than the whole 30 ps limit; the
 routed top then read 53.5 ps at the slow corner (run ``top_clock_skew_6``).
 The paths that the balanced tree leaves short are closed by setup repair.
 
+The builder balances the branches behind the clock gates only coarsely: on the
+routed top, registers behind one gate still lay up to 30 ps apart, and the
+latest and earliest leaves of the whole tree stood behind six gates (run
+``top_clock_skew_7``). The top's ECO stage therefore balances the routed tree
+once more, leaf by leaf, before its repair rounds: a leaf buffer whose
+registers are late at either corner gets the faster threshold flavour of the
+same cell, which has the same outline and pins, so that no wire moves; where
+the leaf is already fast, the buffer that drives it, if every leaf behind that
+buffer is later than the mean at both corners. No branch is made slower. The
+balance aims 2 ps inside the limit, as the slices' clock pins are left out of
+it, and the repair rounds behind it mend the hold that the earlier launches
+take. It changed 52 buffers and brought the top from 36.5 to 28.8 ps at SS and
+from 30.7 to 27.6 ps at FF (run ``top_clock_skew_7``).
+
 Across the hierarchy, the registers of a slice are reached at the top's arrival
 at its clock pin plus the slice's own insertion delay. The slice's check
 measures that delay with its pin driven as in its constraints, so the model's

@@ -389,7 +389,7 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router
      -
      - 122,243
-   * - `top_clock_skew_6 <top_clock_skew_6.rst>`_, and hold repair behind the slices (release 1.1)
+   * - `top_clock_skew_6 <top_clock_skew_6.rst>`_, and hold repair behind the slices
      - extracted after the final stage
      - 9.7
      - 0
@@ -398,6 +398,15 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router
      -
      - 122,282
+   * - `top_clock_skew_7 <top_clock_skew_7.rst>`_, routed tree balanced by threshold flavour (release 1.1)
+     - extracted after the final stage
+     - 15.5
+     - 0
+     - 3.1
+     -
+     - 0 router
+     -
+     - 122,285
    * - `signoff_release_1_1 <signoff_release_1_1.rst>`_, slice
      - sign-off, both modes, clean clone
      - 26.5
