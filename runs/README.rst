@@ -443,6 +443,24 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router; 64 deck markers inside the slices' register files
      - 16,588 (cells)
      - 117,433
+   * - `signoff_release_1_1_rc3 <signoff_release_1_1_rc3.rst>`_, slice (release 1.1)
+     - sign-off, both modes, clean clone
+     - 26.5
+     - 0
+     - 8.9
+     -
+     - 0 router, 0 deck markers
+     - 9,110 (cells)
+     - 62,571
+   * - `signoff_release_1_1_rc3 <signoff_release_1_1_rc3.rst>`_, top (release 1.1)
+     - sign-off, both modes, clean clone
+     - 20.4
+     - 0
+     - 1.4
+     -
+     - 0 router; 98 deck markers inside the slices' register files
+     - 16,588 (cells)
+     - 117,436
 
 Records that decided something without a layout of their own:
 

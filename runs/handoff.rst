@@ -398,8 +398,8 @@ Not checked
   and the manifest were made by hand, once each, and are not part of
   ``make handoff``.
 
-Release 1.1
------------
+Release 1.1, first candidate
+----------------------------
 
 ``make handoff`` ran again in the clean clone of run ``signoff_release_1_1``,
 moved to commit b72cc15, whose abstract check allows the slice's three supply
@@ -444,3 +444,26 @@ The top timed from the views reads +9.7 ps of setup at SS in ``func``
 (+9.6 ps around the ECO slice), against the sign-off's +16.4 ps, for the
 causes of run ``handoff_timing_gap``; hold reads +3.3 ps against the
 sign-off's +1.0 ps.
+
+Release 1.1
+-----------
+
+``make handoff`` ran in the clean clone of run ``signoff_release_1_1_rc3`` at
+commit 5e1f042, after both top sign-off runs (11:29 to 11:31 on 2026-12-25).
+No layout stage was rebuilt (each took 3 to 11 s to find its signature
+unchanged). It wrote 44 views and every read-back passed (the spoiled copies
+failed, as they must); the manifest names commit 5e1f04297015, with
+``runs/signoff.csv`` changed in the working tree by the sign-off runs'
+``--record``, and lists no input changed since any level's sign-off run.
+
+.. code-block:: text
+
+   ABSTRACT PASS: cgd_slice 105.84 x 165.24 um, 673 signal pins on M4 in the band (55.08 to 110.16 um), M6 open from 53.80 to 111.44 um but for 3 supply pairs at 63.240-63.912, 82.140-82.812, 101.040-101.712, with 858 obstruction and 46 supply shapes in all
+   READBACK TIMING func: setup 15.5 ps at SS, hold 3.2 ps at FF
+   READBACK TIMING shift: setup 3481.0 ps at SS, hold 3.2 ps at FF
+   MANIFEST build/handoff/manifest.rst: 44 views, 72 figures, 10 read-back logs, commit 5e1f04297015 (dirty)
+
+The top timed from the views reads +15.5 ps of setup at SS in ``func`` (the
+same around the ECO slice), against the sign-off's +20.4 ps, for the causes of
+run ``handoff_timing_gap``; hold reads +3.2 ps against the sign-off's
++1.4 ps.

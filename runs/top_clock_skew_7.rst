@@ -121,7 +121,7 @@ project's build, at 8 threads (log lines ``CLOCK BALANCE``):
      - +15.5 / +7.2 / +3.1
 
 On that top, ``make top-clock-check`` read 28.8 ps at SS and 27.6 ps at FF
-(PASS), every slice's registers within 12.0 ps of the top's; flat timing in
+(PASS), every slice's registers within 12.1 ps of the top's; flat timing in
 ``func`` read +18.0 ps of setup and +6.4 / +2.8 ps of hold at SS / FF, in
 ``shift`` +3,486.4 ps; the flow check, equivalence to the RTL, scan shift of all
 40 chains and the cell count passed (367,720 cells, 23.7% SLVT). The top around
