@@ -206,7 +206,8 @@ fixed in the plan or answered there.
      - medium
      - The top's slew and capacitance are judged with the pieces in place.
      - sign-off ``electrical`` of ``cgd_top`` and ``cgd_top_eco`` (runs
-       ``signoff_release_1_1`` and ``signoff_release_1_1_rc2``)
+       ``signoff_release_1_1``, ``signoff_release_1_1_rc2`` and
+       ``signoff_release_1_1_rc3``)
    * - G7
      - The supply pins gain three M6 shapes a net, so a comparison of the
        ECO with the release 1.0 slice would fail on ``VDD`` and ``VSS``.
@@ -214,8 +215,8 @@ fixed in the plan or answered there.
      - The grid belongs to the frozen slice: release 1.1 rebuilds the frozen
        slice, and the ECO is made and compared on it.
      - ``make eco-check`` and the sign-off's ``frozen`` table of
-       ``cgd_slice_eco`` (runs ``signoff_release_1_1`` and
-       ``signoff_release_1_1_rc2``)
+       ``cgd_slice_eco`` (runs ``signoff_release_1_1``,
+       ``signoff_release_1_1_rc2`` and ``signoff_release_1_1_rc3``)
    * - G8
      - The middle pair stands 0.144 um below the band's middle; one rail of
        the Hermitian file then drops 1.75 to 1.90 mV, not 1.7.

@@ -277,7 +277,7 @@ phase moves the sources, and the top's drop figure then no longer holds.
 ``make top-drop`` writes the points from the layout, and the drop must be
 judged again on them.
 
-The block draws 420.7 mW at TT on the bench's workload (``signoff_release_1_1_rc2``).
+The block draws 420.7 mW at TT on the bench's workload (``signoff_release_1_1_rc3``).
 That analysis counts each slice at 90.1 mW, the figure of its own sign-off,
 because the slice's timing view carries no power. Each memory counts at
 3.0 mW (``signoff/cgd_top_common.toml``, ``signoff/cgd_top.limits.toml``).
@@ -313,7 +313,7 @@ with setup judged at SS (0.63 V, 100 C) and hold at SS and FF
 
 The block's trees, as the project's clock check measures them on the routed
 top of release 1.1 (``make top-clock-check`` in run
-``signoff_release_1_1_rc2``, commit 724abc7):
+``signoff_release_1_1_rc3``, commit 5e1f042):
 
 .. list-table::
    :header-rows: 1
@@ -322,13 +322,15 @@ top of release 1.1 (``make top-clock-check`` in run
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - ``clk``
-     - 391.8 to 428.3
-     - 234.5 to 265.2
+     - 391.7 to 420.5
+     - 234.3 to 261.9
    * - ``pclk``
-     - 112.9 to 117.7
+     - 113.0 to 117.8
      - 63.8 to 67.3
 
-The mean ``clk`` arrival at SS is 409.1 ps. The port budgets count from the
+The ``clk`` skew is 28.8 ps at SS and 27.6 ps at FF, within the 30 ps limit;
+the slices' clock pins are the latest sinks. The mean ``clk`` arrival at the
+registers at SS is 408.5 ps. The port budgets count from the
 mean clock arrival at the block's registers, not from the clock pin
 (specification, section "Timing budgets"). The parent must therefore read
 every budget as time after the block's registers see the edge, about 409 ps
@@ -499,19 +501,19 @@ current from them.
      - sign-off, at the cells
      - 0.544%
      - 0.457%
-     - ``signoff_release_1_1_rc2``
+     - ``signoff_release_1_1_rc3``
    * - ``cgd_slice``
      - 1.0%
      - layout tool, every instance pin
      - 0.605%
      - 0.518%
-     - ``signoff_release_1_1_rc2`` (``make slice-power-drop``)
+     - ``signoff_release_1_1_rc3`` (``make slice-power-drop``)
    * - ``cgd_top``
      - 2.0%
      - sign-off, bumps to the slices' pins and the strip's cells
      - 1.550%
      - 1.699%
-     - ``signoff_release_1_1_rc2``
+     - ``signoff_release_1_1_rc3``
    * - sum, slice by sign-off
      - 3.0%
      -
@@ -525,7 +527,7 @@ current from them.
      - 2.22%
      -
 
-* The figures are from the routed layouts of run ``signoff_release_1_1_rc2``, at
+* The figures are from the routed layouts of run ``signoff_release_1_1_rc3``, at
   TT on the workload. The ECO slice reads 0.544% and 0.458% by sign-off and
   0.605% and 0.518% by the layout tool; the top around it reads 1.550% and 1.699%, as the frozen top.
 * Release 1.0 read 0.757% and 0.785% at the slice by sign-off, 1.895% and
@@ -608,31 +610,28 @@ The ECO set keeps the frozen outline, 675 pins and six macros of the slice
 (``slice_eco``), and its abstract differs only in 536 obstruction shapes on
 M2 to M6 (``top_eco``). The top around it keeps the frozen top's outline,
 pins, pin order, logic, clock tree and placement, with no cell changed
-(``signoff_release_1_1_rc2``). The ECO slice's setup slack at sign-off is
+(``signoff_release_1_1_rc3``). The ECO slice's setup slack at sign-off is
 26.3 ps against the frozen slice's 26.5 ps (12.4 and 26.1 ps in release 1.0).
 
 Open items
 ----------
 
-Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_1_rc2``).
+Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_1_rc3``).
 The items below are those of ``signoff/pending``, and the last one adds what
 the views leave open.
 
-* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone: 64
-  and 88 ``M4.S.2`` markers inside the register files' outlines in the slices, each
+* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone: 98
+  ``M4.S.2`` markers at each, inside the register files' outlines in the slices, each
   an edge 24 nm long between a supply stripe of the kit's LEF of
   ``fakeregfile_128x64`` and the signal pin beside it, on which the router's
   wire ends. The kit's LEF draws them 24 nm apart, under the deck's 40 nm, and
   the kit has no layout for the register file; the slice's own drc on the
-  same view passed (runs ``drc_view_pins`` and ``signoff_release_1_1_rc2``).
-* The top's ``clk`` skew is 36.5 ps at SS and 30.7 ps at FF against the
-  30 ps limit (release 1.0: 36.8 and 27.4 ps); every slice's registers lie
-  within 11.9 ps of the top's (``top_clock_skew_6``).
-* The top's hold slack at FF is +1.0 ps (+0.8 ps around the ECO slice), into
-  the scan input of ``u_cg.w_word[409]``.
+  same view passed (runs ``drc_view_pins`` and ``signoff_release_1_1_rc3``).
+* The top's hold slack at FF is +1.4 ps at both tops, into the write data of
+  the y buffer ``u_ybuf0``, whose memory has only a typical view.
 * Timed from the hand-off's own netlist, SPEF and written SDC, the top
-  reads +9.7 ps of setup at SS in ``func``, against the sign-off's
-  +16.4 ps (run ``handoff``). The hand-off SPEF, from the layout tool's
+  reads +15.5 ps of setup at SS in ``func``, against the sign-off's
+  +20.4 ps (run ``handoff``). The hand-off SPEF, from the layout tool's
   extraction, holds about 8% more wire capacitance than the sign-off's, and
   the layout tool's timer takes slower arcs under the scan_en case analysis
   (run ``handoff_timing_gap``). A parent timing the top should take the SPEF

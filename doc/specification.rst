@@ -181,8 +181,8 @@ the estimate, against 16% over at LANES = 8. LANES stays at 8, since the RTL is
 frozen at that value and only it meets 64 cycles a subcarrier. The planned size
 is therefore corrected to 365,000 cells as placed (62,500 a slice and 115,000
 in the top), and ``make cells-check`` holds the count within 5% of it.
-Release 1.1 counts 367,717 cells as placed (62,571 a slice and 117,433 in
-the top, run ``signoff_release_1_1_rc2``), 0.7% over the corrected plan.
+Release 1.1 counts 367,720 cells as placed (62,571 a slice and 117,436 in
+the top, run ``signoff_release_1_1_rc3``), 0.7% over the corrected plan.
 
 Number formats
 --------------

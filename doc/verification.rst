@@ -584,15 +584,15 @@ report.
      - 12.4
      - pass
    * - top, ``clk``, SS
-     - 391.8 to 428.3
-     - 36.5
-     - fail
+     - 391.7 to 420.5
+     - 28.8
+     - pass
    * - top, ``clk``, FF
-     - 234.5 to 265.2
-     - 30.7
-     - fail
+     - 234.3 to 261.9
+     - 27.6
+     - pass
    * - top, ``pclk``, SS and FF
-     - 112.9 to 117.7, 63.8 to 67.3
+     - 113.0 to 117.8, 63.8 to 67.3
      - 4.8, 3.4
      - pass
 
@@ -602,13 +602,18 @@ clock pins as for others, and the sign-off command's electrical check judges
 them.
 
 These are the figures of release 1.1's layouts (run
-``signoff_release_1_1_rc2``, commit 724abc7), whose top tree is balanced for
-its sinks alone (run ``top_clock_skew_6``; release 1.0's top read 33.3 and
-28.0 ps on the layout of commit ef46efc, and 36.8 and 27.4 ps in its clean
-run). On the first routed top the memories spanned most of a skew of
-146.9 ps (run ``top_tree_and_grid``). Across the hierarchy every slice's
-registers lie within 11.9 ps of the top's at both corners. The top's skew at
-SS and FF is listed in ``signoff/pending``.
+``signoff_release_1_1_rc3``, commit 5e1f042), whose top tree is balanced for
+its sinks alone (run ``top_clock_skew_6``) and then, on the routed layout,
+leaf by leaf by the faster flavour of late leaf buffers (run
+``top_clock_skew_7``). Release 1.1's second candidate (commit 724abc7) read
+36.5 and 30.7 ps at the top; release 1.0's top read 33.3 and 28.0 ps on the
+layout of commit ef46efc, and 36.8 and 27.4 ps in its clean run. On the first
+routed top the memories spanned most of a skew of 146.9 ps (run
+``top_tree_and_grid``). The latest sinks are now the slices' clock pins
+(``u_slice3`` at SS, ``u_slice0`` at FF). Across the hierarchy every slice's
+registers lie within 12.1 ps of the top's at both corners. On the top of
+commit 724abc7 the check failed on its skew at both corners; CI runs it since
+commit 5e1f042.
 On the slice, a copy with one leaf buffer of the tree removed fails with 42
 unclocked registers, a skew limit of 15 ps fails, and a missing parasitics
 folder fails both corners.
@@ -804,15 +809,15 @@ and the layout tool's drop reading of the slices.
 Release 1.1
 -----------
 
-Release 1.1 rests on run ``signoff_release_1_1_rc2``: one ``make signoff``
-from a clean clone of commit 2c7a994, with the locked limits beside it, whose
-top missed hold by 0.4 ps; in the same clone, moved to commit 724abc7, which
-changes only the top's ECO stage, every top step ran again, the two top
-sign-off runs side by side, and ``make handoff`` ran after them. The record
-says which steps ran where. The first candidate, run ``signoff_release_1_1``
-on commit be55e9c, rebuilt the same slices. Before it, the grid was judged at
-placement and global route of both levels with the layout tool's power and
-drop of the slice (``make slice-power-drop-place`` and
+Release 1.1 rests on run ``signoff_release_1_1_rc3``: one ``make signoff``
+from a clean clone of commit 5e1f042, with the locked limits beside it, in
+which every step passed, and ``make handoff`` after it in the same clone.
+Two earlier candidates, runs ``signoff_release_1_1`` (commit be55e9c) and
+``signoff_release_1_1_rc2`` (commit 724abc7), rebuilt the same slices and
+left the top's clock skew over its limit. Before the first, the grid was
+judged at placement and global route of both levels with the layout tool's
+power and drop of the
+slice (``make slice-power-drop-place`` and
 ``slice-power-drop-groute``, which write the stage's netlist for the
 gate-level run and estimate wires from the placement; run
 ``slice_band_supply``).
@@ -830,30 +835,39 @@ Checks that release 1.1 adds or changes, each seen to fail once:
   ``drc_view_pins``);
 * the top's ECO round takes itself back when it leaves a new or deeper miss;
   it took back a round that had left setup at -3.6 ps (run
-  ``top_clock_skew_6``).
+  ``top_clock_skew_6``);
+* the top's clock-tree check, which CI now runs, failed on the second
+  candidate's top at 36.5 and 30.7 ps (run ``signoff_release_1_1_rc2``).
+
+The top's ECO stage takes its second balance of the clock tree back if it
+leaves a new or deeper miss. In every run so far the second balance found
+nothing to change, so that take-back has not been seen to act.
 
 What was not run for release 1.1: a DRC or LVS of the hand-off files
 themselves, and the four-state reset simulation (the RTL is that of release
 1.0, on which ``tb/run.sh xprop`` passed). The slices' drc with seeds 2 to 6
 ran on the first candidate's slice, whose layout is this release's, and passed
 (run ``signoff_release_1_1``); on this release's GDS view, the default draw
-and seed 6 passed (run ``drc_view_pins``). One of the project's checks fails
-and is listed in ``signoff/pending``: the top's clock skew at SS and FF.
+and seed 6 passed (run ``drc_view_pins``). Every one of the project's checks
+passes.
 
 Continuous integration
 ----------------------
 
 ``.ci/run`` installs ``make`` and ``tcl`` from Debian's packages where they are
 missing, checks for the other commands that CI needs and runs ``make ci``. Each
-step stops the run on a failure and prints its time. For release 1.1, on a
-clean clone of commit 724abc7 with an empty build folder and an empty HOME,
-every one of its 26 steps passed in about 23 minutes (08:05 to 08:29 on
-2026-12-25), at a lower priority beside the top's sign-off run of
-``signoff_release_1_1_rc2``; a first start beside both top runs was stopped
-when the machine ran out of memory. On the first candidate (commit 90ed315),
-with nothing else running, the same steps passed in 29 minutes. From an empty build and
-an empty HOME on a clean clone of commit 3f99b7e, with the whole sign-off run
-of that day beside it on the same machine, the run took 46 minutes:
+step stops the run on a failure and prints its time. The build folder of a
+whole CI run takes about 8 GB: a CI run of commit ad26b57 stopped in the top's
+GDS merge when the machine's disk was full (errno 28), and passed on the same
+machine once space was freed (09:12 to 09:40 on 2026-12-25).
+
+For release 1.1, on a clean clone of commit a87e642 (the flow of 5e1f042)
+with an empty build folder and an empty HOME, every one of its 27 steps passed
+in about 44 minutes, at a lower priority beside the slices' and the top's
+sign-off runs of ``signoff_release_1_1_rc3``. On the second candidate (commit
+724abc7) the 26 steps of then passed in about 23 minutes beside one top
+sign-off run, and on the first candidate (commit 90ed315), with nothing else
+running, in 29 minutes. The steps and their times on commit a87e642:
 
 .. list-table::
    :header-rows: 1
@@ -863,58 +877,58 @@ of that day beside it on the same machine, the run took 46 minutes:
    * - unit tests (``python3 -m pytest -q tests``)
      - 3 s
    * - slice function (lock, design, bench, coverage, mutants)
-     - 97 s
+     - 235 s
    * - top function (the same)
-     - 476 s
+     - 936 s
    * - slice flow, synthesis to the final stage
-     - 132 s
+     - 164 s
    * - slice flow check and floorplan check
-     - 7 s
+     - 13 s
    * - slice early sign-off on ``7_place.def``
-     - 336 s
+     - 127 s
    * - slice equivalence
-     - 92 s
+     - 25 s
    * - slice scan shift
-     - 14 s
+     - 5 s
    * - slice gate-level bench (``make slice-gatesim``)
-     - 23 s
+     - 10 s
    * - slice views
-     - 83 s
+     - 28 s
    * - top flow, synthesis to the final stage and the merged GDS
-     - 731 s
+     - 521 s
    * - top floorplan check
-     - 6 s
+     - 5 s
    * - top early sign-off on ``7_place.def``
-     - 204 s
+     - 156 s
    * - top flow check
      - 6 s
    * - top equivalence
-     - 52 s
+     - 44 s
    * - top scan shift
-     - 17 s
-   * - slice clock tree
-     - 12 s
-   * - cells and SLVT share
-     - 12 s
-   * - ECO layout (patched RTL, synthesis, edit, final stage)
-     - 82 s
-   * - ECO frozen check
      - 16 s
+   * - slice clock tree
+     - 8 s
+   * - top clock tree (``make top-clock-check``)
+     - 21 s
+   * - cells and SLVT share
+     - 9 s
+   * - ECO layout (patched RTL, synthesis, edit, final stage)
+     - 54 s
+   * - ECO frozen check
+     - 15 s
    * - ECO equivalence
-     - 28 s
+     - 26 s
    * - top around the ECO slice (ECO views, relink, ECO rounds, final stage)
-     - 141 s
+     - 124 s
    * - its equivalence
-     - 55 s
+     - 51 s
    * - its scan shift
-     - 18 s
+     - 17 s
 
 The top and the top around the ECO slice came out the same in that clone as
-in the clean clone of the sign-off run (commit 552d8ae), to the byte in their
-final DEFs.
+in the clean clone of the sign-off run, to the byte in their final DEFs.
 
 In that clone there is no locked copy beside the project, so its lock check
 said N/A; in CI the lock is compared.
 
-The top's clock-tree check and flat timing are not in CI: they run in
-``make signoff``, and the top's clock-tree check fails (see "Clock trees").
+Flat timing is not in CI: it runs in ``make signoff``.
