@@ -864,7 +864,9 @@ machine once space was freed (09:12 to 09:40 on 2026-12-25).
 For release 1.1, on a clean clone of commit a87e642 (the flow of 5e1f042)
 with an empty build folder and an empty HOME, every one of its 27 steps passed
 in about 44 minutes, at a lower priority beside the slices' and the top's
-sign-off runs of ``signoff_release_1_1_rc3``. On the second candidate (commit
+sign-off runs of ``signoff_release_1_1_rc3``; on a clean clone of commit
+a5506c1, which adds only documents and records, the same 27 steps passed in
+30 minutes with nothing else running (11:32 to 12:02). On the second candidate (commit
 724abc7) the 26 steps of then passed in about 23 minutes beside one top
 sign-off run, and on the first candidate (commit 90ed315), with nothing else
 running, in 29 minutes. The steps and their times on commit a87e642:
