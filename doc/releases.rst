@@ -1,0 +1,83 @@
+Morpeth-CGD releases
+====================
+
+A release of Morpeth-CGD is one commit of the design, with one ``make signoff``
+on a clean clone of that commit behind its figures. Every release stays
+buildable: ``make signoff`` on a checkout of its commit rebuilds every level,
+the ECO included, and signs each off again. Release 1.0 is rebuilt from commit
+552d8ae and release 1.1 from commit 5e1f042.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5e1f042. Its sign-off figures come from run
+``signoff_release_1_1_rc3``: one ``make signoff`` on a clean clone of commit
+5e1f042, with the locked limits beside it, in 114 minutes. The same clone
+wrote the hand-off views (``make handoff``), and their manifest names 5e1f042.
+The commits after 5e1f042 change documents, records and pending rows only.
+
+Two earlier candidates signed off the same slices. Run
+``signoff_release_1_1`` on commit be55e9c left the top's clock skew at
+53.5 ps, and run ``signoff_release_1_1_rc2`` on commit 724abc7 left it at
+36.5 ps.
+
+What changed from release 1.0, and why:
+
+* The slice's supply across its M6 band. In release 1.0 the band had no M6
+  strap, and the two register files that reach 13.7 um into it were fed along
+  M5 alone. The layout tool's analysis read 1.90% at their supply pins, and
+  the slice's share with the top's was over 3% per rail. The slice now has
+  three pairs of M6 supply straps across the band, 18.9 um apart, and the band
+  is widened by 20 tracks at each edge, so that 860 tracks stay free for the
+  top's buses as before. The top feeds the new pins by short M7 pieces from
+  M8 and keeps its wires in the band. The plan, the three ways weighed and
+  the choice are in the specification ("Floorplan and power of the slice",
+  "Drop in the band"). The review of the changed plan is in the design review
+  ("Release 1.1: the slice's supply across the M6 band", G1 to G9), and the
+  trials are in run ``slice_band_supply``.
+* The layout tool's drop of the slice now reads 0.605% and 0.518%
+  (``make slice-power-drop``, against 1.895% and 1.584%), and the sign-off
+  0.544% and 0.457% (against 0.757% and 0.785%).
+* The ECO is made on the new frozen slice with the same patch. Its setup
+  repair may now rebuild the new cones' logic, since sizing and buffering
+  alone left them 25 ps short on the new slice (run ``slice_band_supply``).
+  The ECO slice signs off at 26.3 ps of setup, against 12.4 ps.
+* The top's strip keeps its frozen width of 252.288 um. The top's synthesis
+  follows the slices' timing views, and with the new views the floorplan's
+  formula would have widened the die past its locked area (run
+  ``slice_band_supply``).
+* The top's clock tree is balanced for its sinks alone. Built as in release
+  1.0, with skew put in on purpose for the data paths, it came out at 53.5 ps
+  around the new netlist. Balanced for its sinks it read 36.5 ps at SS and
+  30.7 ps at FF (run ``top_clock_skew_6``).
+* The top's ECO stage balances the routed tree once more. The leaf buffers
+  of late branches get the faster threshold flavour of the same cell, which
+  has the same outline and pins, so no wire moves. 52 buffers changed, and
+  the skew is now 28.8 ps at SS and 27.6 ps at FF, within the 30 ps limit
+  that release 1.0 missed at 36.8 ps (run ``top_clock_skew_7``). The top's
+  setup at sign-off rose from the second candidate's +16.4 ps to +20.4 ps.
+* The top's ECO rounds are trials, each taken back if it leaves a new or
+  deeper miss (a round that repaired nothing had rerouted 3,400 nets and left
+  a path 3.6 ps short). They repair the registers behind the slices' outputs
+  with 7 ps more hold uncertainty, because the sign-off read hold there up to
+  8.4 ps tighter than the layout's own extraction (run ``top_clock_skew_6``).
+* The slice's GDS view draws the register files' LEF pins, so that the top's
+  GDS holds metal wherever the slice's wires and vias end (run
+  ``drc_view_pins``).
+* The RTL did not change.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 552d8ae, with the figures of run ``signoff_clean`` and
+its documents up to commit 5c5cfa7. On a clean clone its ``make signoff``
+took 114 minutes. Where its figures differ from those of release 1.1, they are
+given in brackets in the README's table of targets. It missed the 30 ps limit
+on the top's clock skew at 36.8 ps, and its slice was fed across the M6 band
+along M5 alone (see "Release 1.1" above).
+
+The RTL was frozen at commit 6087461, at full size (LANES = 8), before this
+release (specification, "RTL freeze"). After the freeze, two things changed
+on the slice: its checks of the top's rules (commit aba5e8e) and its bench,
+which now drives its pins after the sampling edge (commit ebd2f29). The
+synthesized slice did not change.
