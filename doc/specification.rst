@@ -121,68 +121,157 @@ a four-lane slice would have given about 264,000 (16% under). LANES = 8 was the
 nearer value, and it is the only one that gives the stated 64 cycles a
 subcarrier.
 
-The routed design now counts as follows (``flow/cell_growth.py`` on the final
-layouts, run ``top_hold_repair``):
+Release 1.1 placed 367,720 cells (62,571 a slice and 117,436 in the top, run
+``signoff_release_1_1_rc3``), 0.7% over the plan of 365,000 that was set when
+the RTL froze. The synthesized netlists hold 319,695 cells, within 1.5% of the
+requirements' estimate, so the excess is all in the layout, and release 1.2
+recovers it there, with the RTL, the outlines, the constraints and the chains'
+ports unchanged.
 
-.. list-table::
-   :header-rows: 1
+Growth in release 1.1
+~~~~~~~~~~~~~~~~~~~~~
 
-   * - level
-     - synthesized
-     - as placed
-   * - slice, LANES = 8
-     - 57,312
-     - 62,509
-   * - top
-     - 89,924
-     - 115,219
-   * - four slices and the top
-     - 319,172
-     - 365,255
-
-The slice is within 4% of its plan. The top is 54% over its plan because the
-CG engine does every vector step for all 8 layers in one cycle (16 multipliers
-in each of the scale and dot units, two division units), which keeps the CG
-loop at 68 cycles, and because its layout adds 28% to the synthesized netlist:
+``flow/cell_growth.py`` sorts each stage's new cells by the name that the
+stage gives them, and ``make repair-breakdown`` (``flow/repair_breakdown.tcl``)
+sorts the final layout's repair cells by what they mend. Release 1.1's final
+layouts gave (run ``cell_recovery``):
 
 .. list-table::
    :header-rows: 1
 
    * - cause
-     - cells
-   * - synthesized cells kept (after sizing and rebuilt cones)
-     - 87,315
-   * - setup repair (buffers and rebuilt cones)
-     - 11,392
+     - slice (each of four)
+     - top
+   * - synthesized
+     - 57,312
+     - 90,447
+   * - as placed
+     - 62,571
+     - 117,436
    * - hold repair
-     - 11,957
+     - 2,473 (1,469 at the tree, 1,004 at global route)
+     - 15,650 (15,439 at the tree)
+   * - setup repair
+     - 2,202 (2,373 at the first placement)
+     - 9,314 (9,437 at the first placement)
    * - slew, length and fan-out repair
-     - 1,944
-   * - clock tree
-     - 1,432
-   * - scan-enable tree
-     - 783
-   * - port buffers
-     - 324
+     - 11
+     - 1,918
    * - ties
+     - 400
      - 65
-   * - ECO rounds
-     - 7
+   * - port buffers
+     - 670
+     - 324
+   * - clock tree
+     - 317
+     - 981
 
-Of the hold buffers, about two thirds sit on scan links, where a flop's output
-feeds the next flop's scan input directly and the 8 ps of hold uncertainty
-exceeds the flop's own delay. Before the change recorded in run
-``top_hold_repair`` the top's repair also padded every end that met hold
-narrowly at each stage, which took 19,942 hold buffers.
+The hold cells by the paths that they feed, and the paths that miss the
+constraints' hold at FF once those cells are taken out again:
 
-With today's top, a four-lane slice (37,422 cells synthesized, about 40,800
-placed at the slice's growth of 9%) would give about 278,000 cells, 12% under
-the estimate, against 16% over at LANES = 8. LANES stays at 8, since the RTL is
-frozen at that value and only it meets 64 cycles a subcarrier. The planned size
-is therefore corrected to 365,000 cells as placed (62,500 a slice and 115,000
-in the top), and ``make cells-check`` holds the count within 5% of it.
-Release 1.1 counts 367,720 cells as placed (62,571 a slice and 117,436 in
-the top, run ``signoff_release_1_1_rc3``), 0.7% over the corrected plan.
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - slice: cells
+     - slice: ends missing, worst
+     - top: cells
+     - top: ends missing, worst
+   * - scan links (QN into the next SI)
+     - 1,703
+     - 201, -12.4 ps
+     - 11,274
+     - 3,652, -40.4 ps
+   * - functional paths between registers
+     - 644
+     - 27, -8.8 ps
+     - 3,708
+     - 227, -53.1 ps
+   * - into the memories
+     - 126
+     - 14, -11.3 ps
+     - 621
+     - 503, -30.8 ps
+   * - from the slices' outputs
+     -
+     -
+     - 46
+     - 3, -0.6 ps
+
+Most hold cells sit on scan links. The chains were stitched by location before
+the clock tree existed, so 3,221 of the slice's 7,847 links and 10,229 of the
+top's 14,448 joined flops on different leaves of the tree, whose latencies
+differ by up to the tree's skew. A link has no logic, so it needs the whole
+difference as delay. The repair then built that delay from strings of BUFx2
+and BUFx4, because the kit's delay cells (HB1 to HB4) were barred with the
+other weak cells.
+
+The setup repair cells came in at the first, timing-driven global placement,
+which buffers and sizes before the cells have spread. At the slice the later
+repair took 171 of them out again and kept the rest. At the top 4,399 of the
+11,232 setup and slew cells buffer nets of the slices' pins (the band's
+buses, up to 350 um long), 4,835 nets between the top's own cells, 1,037 the
+memories' pins, 465 the ports, and 954 are rebuilt logic.
+
+The 400 tie cells of a slice hold the write masks of its six register files
+high, one tie cell for each of the 384 mask pins, because the repair gives
+every tie net's load a tie cell of its own.
+
+Plan for release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+We weighed these changes, each first on the slice, where a whole layout takes
+two minutes, and judged each at placement and global route (run
+``cell_recovery``):
+
+* Chains ordered again behind the tree. Each chain keeps its flops, its ports
+  and its length, and its flops are ordered by leaf: the flops of one leaf net
+  follow each other in the order of the stitch, and the leaves follow in the
+  order of their flops' mean place in the stitch. Only the links between
+  leaves keep the tree's skew: 419 in the slice (from 3,221) and about 1,300
+  in the top (from 10,229). We expect the scan links' hold cells to fall from
+  1,703 to under 100 in the slice and from 11,274 to under 600 in the top.
+  Chains made again across leaves would keep fewer links between leaves, but
+  they would move flops between chains and change each chain's length, which
+  the scan-shift runs take from the stitch. We kept the chains' membership.
+* One delay cell for each link or path that still needs delay. Hold repair
+  alone may use the kit's HB1 to HB4 delay cells, which are barred for every
+  other step. At FF and the smallest load, HB4 takes 28.5 ps, against 11.0 ps
+  for BUFx2 (the kit's Liberty), so one cell replaces a string of two or three,
+  and the power of the strings that toggle with the data in every mode falls
+  with them.
+* Hold repair of missing ends only in the slice. The slice's repair padded
+  every end that met its margin narrowly, and the global route stage added
+  1,004 cells for ends that met hold already. Repairing only the ends that
+  miss the margin, as the top's later stages do, the slice needs about 240
+  hold cells. The slice's final hold at FF falls from
+  9.1 ps to about 7 ps by the layout's extraction, which leaves 2 ps over the
+  4 to 6 ps that flat timing reads worse than the slice alone. The top keeps
+  its padding at the tree, because without it ``scan_en``'s paths into the APB
+  core missed hold in flat timing.
+* No repair during the slice's placements. The slice's global placements no
+  longer keep their repair (``-keep_resize_below_overflow 0``), and the
+  repair after legal placement does the work on settled wires: about 740
+  setup and 590 slew cells, against 2,213 before. The top keeps the repair of
+  its second placement, because there the same change added 1,750 cells: its
+  long nets of the slices' pins need the buffers either way, and the
+  placement's repair places them better. The top's first placement, which
+  only places the flops for the stitch, keeps no repair.
+* One tie cell for every 16 mask pins of a register file, taken in their
+  order along its pin edge, and the merged tie nets marked so that no repair
+  splits them again. A tie drives no edge, and a mask pin loads 0.005 fF. The
+  slice keeps 40 tie cells.
+* The band's buses are left to the repair in this release. Repeaters
+  planned along each bus would replace part of the 4,399 cells on nets of the
+  slices' pins, but they need a placement of their own in the channels and
+  the band, which the slices' outlines and the band's free tracks bound. We
+  did not try it, since the changes above meet the plan without it.
+
+The plan for release 1.2 is therefore at most 60,000 cells a slice and 105,000
+in the top, 345,000 in all, and ``make cells-check`` holds each level and the
+whole to it. The trials gave 59,549 a slice and about 105,000 in the top at
+global route.
 
 Number formats
 --------------
@@ -852,8 +941,10 @@ Design for test
 The design has full scan. Every flop is a scan flop except the first stage of
 each synchronizer. The ASAP7 scan flop ``SDFHx*`` has only QN, so the chains
 invert at each flop. The flow swaps the flops and stitches the chains by
-location after a first global placement; the RTL only declares the scan
-ports, with outputs tied low.
+location after a first global placement. Once the clock tree is built, it
+orders each chain's flops again by leaf, so that a link joins flops of one
+leaf wherever it can, and each chain keeps its flops, ports and length
+("Cell counts"). The RTL only declares the scan ports, with outputs tied low.
 
 Chains are kept to one clock domain, so no lockup latch is needed.
 
@@ -1295,7 +1386,10 @@ to x3 for DFFHQNx1 to x3), with SE on ``scan_en``. After the first global
 placement the flops are cut by height into 8 chains that differ by at most one
 flop, and each chain runs west along the upper half of its band of rows and
 back east along the lower half, from ``scan_in[i]`` to ``scan_out[i]`` on the
-east edge. QN feeds the next SI, so the data inverts at every flop.
+east edge. QN feeds the next SI, so the data inverts at every flop. Behind
+the clock tree each chain's flops are grouped by leaf net, in the order of
+the stitch, which leaves 419 of the 7,847 links between leaves (3,221 before,
+run ``cell_recovery``).
 
 RTL freeze
 ----------
