@@ -43,8 +43,8 @@ $(eval $(call slice_stage,4_scan_swap,scan_swap,$(SLICE)/3_pdn.odb,IN_DB=$(SLICE
 $(eval $(call slice_stage,5_global_place,global_place,$(SLICE)/4_scan_swap.odb,IN_DB=$(SLICE)/4_scan_swap.odb))
 $(eval $(call slice_stage,6_scan_stitch,scan_stitch,$(SLICE)/5_global_place.odb,IN_DB=$(SLICE)/5_global_place.odb))
 $(eval $(call slice_stage,7_place,place,$(SLICE)/6_scan_stitch.odb,IN_DB=$(SLICE)/6_scan_stitch.odb))
-$(eval $(call slice_stage,8_cts,cts,$(SLICE)/7_place.odb,IN_DB=$(SLICE)/7_place.odb))
-$(eval $(call slice_stage,9_global_route,global_route,$(SLICE)/8_cts.odb,IN_DB=$(SLICE)/8_cts.odb))
+$(eval $(call slice_stage,8_cts,cts,$(SLICE)/7_place.odb flow/scan_reorder.tcl flow/hold_report.tcl,IN_DB=$(SLICE)/7_place.odb))
+$(eval $(call slice_stage,9_global_route,global_route,$(SLICE)/8_cts.odb flow/hold_report.tcl,IN_DB=$(SLICE)/8_cts.odb))
 $(eval $(call slice_stage,10_detail_route,detail_route,$(SLICE)/9_global_route.odb,IN_DB=$(SLICE)/9_global_route.odb))
 $(eval $(call slice_stage,11_final,final,$(SLICE)/10_detail_route.odb,IN_DB=$(SLICE)/10_detail_route.odb))
 
@@ -176,6 +176,15 @@ ci:
 # on the last stage that CI reaches at each level.
 cells-check: $(SLICE)/11_final.odb $(TOP)/11_final.odb
 	$(PYTHON) flow/check_cells.py --slice $(SLICE)/11_final.def --top $(TOP)/11_final.def
+
+# Repair cells of each level's final layout by what they mend, and the hold
+# slack at FF of the paths with the hold cells taken out (flow/repair_breakdown.tcl).
+.PHONY: repair-breakdown
+repair-breakdown: $(SLICE)/11_final.odb $(TOP)/11_final.odb
+	$(call place_and_route,slice,$(SLICE),repair_breakdown,repair_breakdown,$(SLICE_SDC),IN_DB=$(SLICE)/11_final.odb)
+	@grep -h "^HOLD\|^REPAIR" $(SLICE)/repair_breakdown.log
+	$(call place_and_route,top,$(TOP),repair_breakdown,repair_breakdown,$(TOP_FLOW_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/11_final.odb)
+	@grep -h "^HOLD\|^REPAIR" $(TOP)/repair_breakdown.log
 
 # The top's final netlist against its RTL, with the slices and memories compared
 # at their pins, scan_en held at 0 and the scan outputs left out.
@@ -362,7 +371,7 @@ $(TOP_ECO)/slice_changes.tcl: $(TOP_ECO)/slice_changes.sig
 	  --new-lef $(ECO)/cgd_slice.lef --block cgd_slice --out $@
 
 $(eval $(call top_stage,10_relink,top/relink,$(TOP)/10_eco.odb $(TOP_ECO)/slice_changes.tcl,IN_DB=$(TOP)/10_eco.odb CHANGES=$(TOP_ECO)/slice_changes.tcl,$(TOP_ECO),$(ECO)))
-$(eval $(call top_stage,10_eco,top/eco,$(TOP_ECO)/10_relink.odb flow/top/clock_balance.tcl,IN_DB=$(TOP_ECO)/10_relink.odb,$(TOP_ECO),$(ECO)))
+$(eval $(call top_stage,10_eco,top/eco,$(TOP_ECO)/10_relink.odb flow/top/clock_balance.tcl flow/hold_report.tcl,IN_DB=$(TOP_ECO)/10_relink.odb,$(TOP_ECO),$(ECO)))
 $(eval $(call top_stage,11_final,top/final,$(TOP_ECO)/10_eco.odb flow/top/constraint_gaps.tcl,IN_DB=$(TOP_ECO)/10_eco.odb,$(TOP_ECO),$(ECO)))
 $(eval $(call top_gds,$(TOP_ECO),$(ECO)))
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Count the cells as placed at each level, hold the count to the corrected plan and
-the SLVT share to its limit."""
+"""Count the cells as placed at each level, hold each level and the whole to the
+release 1.2 plan and the SLVT share to its limit."""
 import argparse
 import re
 import sys
@@ -9,8 +9,11 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 SLVT_LIMIT_PCT = 35.0
 REQUIRED_ESTIMATE = 315000
-PLANNED_CELLS = 365000                  # corrected plan, specification "Cell counts"
-PLAN_TOLERANCE_PCT = 5.0
+# Release 1.2 plan, specification "Cell counts": at most this many cells as placed
+# in the four slices and the top together, and in each level.
+PLANNED_MAX = 345000
+SLICE_SHARE = 60000
+TOP_SHARE = 105000
 SLICE_COPIES = 4
 
 
@@ -36,7 +39,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", dest="slice_def", required=True)
     parser.add_argument("--top", dest="top_def", required=True)
-    parser.add_argument("--plan", type=int, default=PLANNED_CELLS)
     args = parser.parse_args()
 
     slice_cells, slice_slvt = count(args.slice_def)
@@ -50,11 +52,12 @@ def main():
         verdict = "pass" if share <= SLVT_LIMIT_PCT else "FAIL"
         failures += verdict == "FAIL"
         print(f"{verdict}  {name}: {cells} cells, {slvt} SLVT ({share:.1f}%, at most {SLVT_LIMIT_PCT:.0f}%)")
-    off = 100.0 * (total - args.plan) / args.plan
-    verdict = "pass" if abs(off) <= PLAN_TOLERANCE_PCT else "FAIL"
-    failures += verdict == "FAIL"
-    print(f"{verdict}  cells as placed in {SLICE_COPIES} slices and the top: {total}, {off:+.1f}% against "
-          f"the plan of {args.plan} (within {PLAN_TOLERANCE_PCT:.0f}%)")
+    for name, cells, share in (("slice", slice_cells, SLICE_SHARE), ("top", top_cells, TOP_SHARE),
+                               (f"{SLICE_COPIES} slices and the top", total, PLANNED_MAX)):
+        verdict = "pass" if cells <= share else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict}  cells as placed, {name}: {cells}, at most {share} by the plan "
+              f"({100.0 * (cells - share) / share:+.1f}%)")
     print(f"note  {100.0 * (total - REQUIRED_ESTIMATE) / REQUIRED_ESTIMATE:+.1f}% against the "
           f"requirements' estimate of about {REQUIRED_ESTIMATE}")
     return 1 if failures else 0

@@ -8,6 +8,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 detailed_placement
 
+# CHAINS BY LEAF
+source flow/scan_reorder.tcl
+set scan_masters [lmap {plain scan} $scan_pairs { set scan }]
+set scan_bits {}
+for {set bit 0} {$bit < $scan_chains} {incr bit} { lappend scan_bits $bit }
+reorder_chains_by_leaf $scan_bits
+
 # REPAIR BEHIND THE TREE
 # The port budgets count from the mean arrival at the registers, which exists only
 # now, so the constraints are read again before the repair.
@@ -16,7 +23,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Only ends under the margin are repaired. Padding the ends that met it narrowly
+# took 1,004 more cells at global route, for ends that met hold already.
+source flow/hold_report.tcl
+report_hold_ends before_repair $hold_margin
+with_hold_cells { repair_hold_of_missing_ends -hold_margin $hold_margin }
+report_hold_cells 8_cts
 detailed_placement
 check_placement
 

@@ -11,7 +11,9 @@ global_route -congestion_report_file $out_dir/9_global_route_congestion.rpt -ver
 # REPAIR ON ROUTES
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source flow/hold_report.tcl
+with_hold_cells { repair_hold_of_missing_ends -hold_margin $hold_margin }
+report_hold_cells 9_global_route
 detailed_placement
 check_placement
 global_route -start_incremental

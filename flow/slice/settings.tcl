@@ -63,6 +63,7 @@ set scan_pairs {
 
 # PLACEMENT
 set place_density 0.70
+set tie_group 16                       ;# register file pins on one tie cell
 set setup_margin 10                    ;# ps
 set hold_margin 10                     ;# ps
 

@@ -23,9 +23,14 @@ estimate_parasitics -placement
 # at SS; balanced alone, 36.6 ps (run top_clock_skew_6).
 build_clock_tree_cloning_gates -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 
+# CHAINS BY LEAF
+# Each chain keeps its flops, ports and length (flow/scan_reorder.tcl).
+source flow/scan_reorder.tcl
+set scan_masters [lmap {plain scan} $scan_pairs { set scan }]
+reorder_chains_by_leaf [concat {*}[dict values $scan_domains]]
+
 # Latest clock arrival at the top's registers (mean and range), at each slice's
 # clock pin and at each memory, at the slow corner.
-set scan_masters [lmap {plain scan} $scan_pairs { set scan }]
 proc report_clock_arrivals {} {
   global block slice_instances macro_names scan_masters
   set sum 0.0
@@ -63,7 +68,10 @@ repair_timing -setup -setup_margin $setup_margin
 # padding, scan_en's paths into the APB core missed hold by 0.6 ps at SS in flat
 # timing, whose port budgets count from a mean arrival that takes in the slices'
 # registers too. The later stages mend missing ends only.
-repair_timing -hold -hold_margin $hold_margin
+source flow/hold_report.tcl
+report_hold_ends before_repair $hold_margin
+with_hold_cells { repair_timing -hold -hold_margin $hold_margin }
+report_hold_cells 8_cts
 detailed_placement
 check_placement
 

@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source flow/load.tcl
 source flow/top/band.tcl
+source flow/hold_report.tcl
 
 # EXTRACTED WIRES
 # The repair reads the routed layout's own parasitics, so that it sees the paths
@@ -71,7 +72,7 @@ proc eco_round {round} {
   global_route -start_incremental
   set_repair_effort high
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-  repair_hold_of_missing_ends -hold_margin $eco_hold_margin
+  with_hold_cells { repair_hold_of_missing_ends -hold_margin $eco_hold_margin }
   set slew_loads [buffer_slow_loads $round]
 
   set held {}

@@ -17,7 +17,9 @@ report_band $out_dir/9_global_route.guide
 # incremental route overflowed by 460 tracks where it had 135 before.
 estimate_parasitics -global_routing
 repair_setup_in_small_steps -setup -setup_margin $setup_margin
-repair_hold_of_missing_ends -hold_margin $hold_margin
+source flow/hold_report.tcl
+with_hold_cells { repair_hold_of_missing_ends -hold_margin $hold_margin }
+report_hold_cells 9_global_route
 detailed_placement
 check_placement
 global_route -start_incremental
