@@ -23,6 +23,56 @@ estimate_parasitics -placement
 # at SS; balanced alone, 36.6 ps (run top_clock_skew_6).
 build_clock_tree_cloning_gates -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 
+# OUTER SLICES
+# The outer slices' clock pins face the channels, which have no rows, so their
+# leaf buffers stand at the centre strip's edges and drive wires of 120 um across
+# the inner slices. Routed, their registers came out 20 to 29 ps after the top's,
+# against the 20 ps that the port budgets allow, and with them the level's skew
+# at FF reached 40 ps. A wire's delay is nearly the same at SS and FF, where the
+# buffers' delay halves, so delaying the rest of the tree by a strong buffer made
+# them 37 ps early at SS and still late at FF (run top_clock_outer_slices). The
+# outer slices' leaf buffers take the faster flavour, and every other load of
+# the cell where the slices' branches part gets one small buffer beside it.
+set slice_chains [dict create]
+foreach slice $slice_instances {
+  set cells {}
+  set pin [get_pins $slice/clk]
+  while {[llength $pin]} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set inst [get_property $driver instance]
+    if {![string match BUF* [get_property $inst ref_name]]} break
+    lappend cells [get_full_name $inst]
+    set pin [get_pins -quiet [get_full_name $inst]/A]
+  }
+  dict set slice_chains $slice $cells
+}
+set branch ""
+foreach cell [dict get $slice_chains [lindex $slice_instances 0]] {
+  if {[llength [lmap slice $slice_instances { if {$cell ni [dict get $slice_chains $slice]} continue; set slice }]] == [llength $slice_instances]} {
+    set branch $cell
+    break
+  }
+}
+if {$branch eq ""} { error "the slices' clock branches share no buffer" }
+set outer_cells {}
+foreach slice $outer_slices {
+  set leaf [lindex [dict get $slice_chains $slice] 0]
+  replace_cell [get_cells $leaf] [lindex [get_lib_cells */[regsub {_L$} [get_property [get_cells $leaf] ref_name] _SL]] 0]
+  lappend outer_cells {*}[dict get $slice_chains $slice]
+}
+set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $branch/Y]] -filter "direction==input"] {
+  if {[get_full_name [get_property $pin instance]] in $outer_cells} continue
+  set pin
+}]
+foreach load $loads {
+  lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+  insert_buffer -buffer_cell $outer_slice_delay -load_pins [list $load] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_outer_delay -net_name clknet_outer_delay
+}
+puts "CLOCK outer slices [join $outer_slices {, }] ahead of [llength $loads] loads of $branch, each behind a $outer_slice_delay"
+detailed_placement
+
 # CHAINS BY LEAF
 # Each chain keeps its flops, ports and length (flow/scan_reorder.tcl).
 source flow/scan_reorder.tcl

@@ -171,3 +171,5 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30                    ;# ps
+set outer_slices {u_slice0 u_slice3}      ;# clock pins 120 um from the nearest rows
+set outer_slice_delay BUFx2_ASAP7_75t_L
