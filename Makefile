@@ -175,7 +175,8 @@ ci:
 # Cells as placed in the four slices and the top, and the SLVT share of each level,
 # on the last stage that CI reaches at each level.
 cells-check: $(SLICE)/11_final.odb $(TOP)/11_final.odb
-	$(PYTHON) flow/check_cells.py --slice $(SLICE)/11_final.def --top $(TOP)/11_final.def
+	$(PYTHON) flow/check_cells.py --slice $(SLICE)/11_final.def --top $(TOP)/11_final.def \
+	  $(if $(and $(wildcard build/eco/11_final.def),$(wildcard build/cgd_top_eco/11_final.def)),--eco-slice build/eco/11_final.def --eco-top build/cgd_top_eco/11_final.def)
 
 # Repair cells of each level's final layout by what they mend, and the hold
 # slack at FF of the paths with the hold cells taken out (flow/repair_breakdown.tcl).

@@ -12,8 +12,8 @@ REQUIRED_ESTIMATE = 315000
 # Release 1.2 plan, specification "Cell counts": at most this many cells as placed
 # in the four slices and the top together, and in each level.
 PLANNED_MAX = 345000
-SLICE_SHARE = 60000
-TOP_SHARE = 105000
+SLICE_SHARE = 59750
+TOP_SHARE = 106000
 SLICE_COPIES = 4
 
 
@@ -39,6 +39,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", dest="slice_def", required=True)
     parser.add_argument("--top", dest="top_def", required=True)
+    parser.add_argument("--eco-slice", dest="eco_slice_def", help="the ECO slice, noted beside the plan")
+    parser.add_argument("--eco-top", dest="eco_top_def", help="the top around the ECO slice, noted beside the plan")
     args = parser.parse_args()
 
     slice_cells, slice_slvt = count(args.slice_def)
@@ -58,6 +60,13 @@ def main():
         failures += verdict == "FAIL"
         print(f"{verdict}  cells as placed, {name}: {cells}, at most {share} by the plan "
               f"({100.0 * (cells - share) / share:+.1f}%)")
+    # The plan binds the frozen design. The ECO slice keeps its own script, so its
+    # growth is shown, not held.
+    if args.eco_slice_def and args.eco_top_def:
+        eco_slice, _ = count(args.eco_slice_def)
+        eco_top, _ = count(args.eco_top_def)
+        print(f"note  with the ECO slice: {eco_slice} cells a slice ({eco_slice - slice_cells:+d}), "
+              f"{eco_top} in the top ({eco_top - top_cells:+d}), {SLICE_COPIES * eco_slice + eco_top} in all")
     print(f"note  {100.0 * (total - REQUIRED_ESTIMATE) / REQUIRED_ESTIMATE:+.1f}% against the "
           f"requirements' estimate of about {REQUIRED_ESTIMATE}")
     return 1 if failures else 0

@@ -125,10 +125,33 @@ proc remove_unloaded_buffers {candidates} {
   return $removed
 }
 
+# Sum and longest of the distances between flops that follow each other, in um
+# between their origins.
+proc link_length {flops} {
+  global dbu
+  set sum 0
+  set longest 0
+  set previous ""
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    if {$previous ne ""} {
+      set distance [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      set sum [expr {$sum + $distance}]
+      set longest [expr {max($longest, $distance)}]
+    }
+    set previous [list $x $y]
+  }
+  list [expr {$sum / double($dbu)}] [expr {$longest / double($dbu)}]
+}
+
 proc reorder_chains_by_leaf {bits} {
   global block
   set cross_before 0
   set cross_after 0
+  set length_before 0.0
+  set length_after 0.0
+  set longest_before 0
+  set longest_after 0
   set freed {}
   set lengths {}
   foreach bit $bits {
@@ -155,6 +178,12 @@ proc reorder_chains_by_leaf {bits} {
       foreach member [dict get $groups [lindex $entry 0]] { lappend new_flops [lindex $member 0] }
     }
     incr cross_after [expr {[dict size $groups] - 1}]
+    lassign [link_length $flops] sum longest
+    set length_before [expr {$length_before + $sum}]
+    set longest_before [expr {max($longest_before, $longest)}]
+    lassign [link_length $new_flops] sum longest
+    set length_after [expr {$length_after + $sum}]
+    set longest_after [expr {max($longest_after, $longest)}]
 
     # Every SI leaves its net; buffers that fed only SIs go.
     foreach flop $flops {
@@ -184,4 +213,6 @@ proc reorder_chains_by_leaf {bits} {
   }
   set removed [remove_unloaded_buffers $freed]
   puts "SCAN REORDER chains of $lengths flops; links between leaves $cross_before before, $cross_after after; $removed buffers without loads removed"
+  puts [format "SCAN REORDER links %.0f um in all before, %.0f um after; longest %.1f um before, %.1f um after" \
+    $length_before $length_after $longest_before $longest_after]
 }
