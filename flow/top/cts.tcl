@@ -30,9 +30,11 @@ build_clock_tree_cloning_gates -root_buf $cts_root_buffer -buf_list $cts_buffers
 # against the 20 ps that the port budgets allow, and with them the level's skew
 # at FF reached 40 ps. A wire's delay is nearly the same at SS and FF, where the
 # buffers' delay halves, so delaying the rest of the tree by a strong buffer made
-# them 37 ps early at SS and still late at FF (run top_clock_outer_slices). The
-# outer slices' leaf buffers take the faster flavour, and every other load of
-# the cell where the slices' branches part gets one small buffer beside it.
+# them 37 ps early at SS and still late at FF (run top_clock_outer_slices). Every
+# other load of the cell where the slices' branches part gets one small buffer
+# beside it, and the ECO stage gives the outer slices' leaf buffers the faster
+# flavour on the routed tree. Made here, that swap had the repair behind the tree
+# move 15,000 more cells to SLVT for a skew that the placement's wires misjudge.
 set slice_chains [dict create]
 foreach slice $slice_instances {
   set cells {}
@@ -55,12 +57,7 @@ foreach cell [dict get $slice_chains [lindex $slice_instances 0]] {
   }
 }
 if {$branch eq ""} { error "the slices' clock branches share no buffer" }
-set outer_cells {}
-foreach slice $outer_slices {
-  set leaf [lindex [dict get $slice_chains $slice] 0]
-  replace_cell [get_cells $leaf] [lindex [get_lib_cells */[regsub {_L$} [get_property [get_cells $leaf] ref_name] _SL]] 0]
-  lappend outer_cells {*}[dict get $slice_chains $slice]
-}
+set outer_cells [concat {*}[lmap slice $outer_slices { dict get $slice_chains $slice }]]
 set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $branch/Y]] -filter "direction==input"] {
   if {[get_full_name [get_property $pin instance]] in $outer_cells} continue
   set pin

@@ -135,6 +135,18 @@ proc eco_round {round} {
 # repair what the new arrivals do to hold. The target lies 2 ps inside the skew
 # limit, for the slices' clock pins, which the balance does not count.
 source flow/top/clock_balance.tcl
+
+# OUTER SLICES
+# Their leaf buffers take the faster flavour of the same cell (see the tree stage).
+foreach slice $outer_slices {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $slice/clk]] -filter "direction==output"]
+  set leaf [get_property $driver instance]
+  set twin [balance_faster_master [get_property $leaf ref_name]]
+  if {$twin ne ""} {
+    replace_cell $leaf [lindex [get_lib_cells */$twin] 0]
+    puts "ECO: [get_full_name $leaf], the leaf of $slice, made faster ($twin)"
+  }
+}
 set clock_balance_target [expr {$cts_max_skew - 2}]
 set balanced [balance_clock_tree clk $clock_balance_target 4]
 puts "ECO: [llength $balanced] clock tree cells made faster"
