@@ -232,3 +232,97 @@ fixed in the plan or answered there.
      - minor
      - Text corrected.
      - none needed
+
+Release 1.2: cell recovery in the layout
+----------------------------------------
+
+The plan for release 1.2 (specification, "Cell counts", "Design for test" and
+the slice's "Scan") was reviewed once against the requirements and those
+sections, with the flow scripts that carry it out, before the release's
+layouts were built. Each finding below was fixed in the plan or the flow, or
+answered there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Without padding at the slice's tree stage, the slice's hold at FF
+       falls from 9.1 ps to about 7 ps by the layout's extraction, and an
+       earlier run had found flat timing 7 to 10 ps worse than the level's
+       own figure on ``scan_en``'s ends. Flat hold could then fail, and only
+       ``make signoff`` would show it.
+     - serious
+     - Flat timing is run on the new layouts in both modes before the
+       release's sign-off. On the release's layout it read +3.1 ps of hold at
+       SS and +6.5 ps at FF in ``func``, against release 1.1's +6.4 and
+       +2.8 ps, and the slice's own sign-off read +6.2 ps against +8.9 ps.
+     - ``make top-flat-timing`` (run ``cell_recovery``); the sign-off's
+       flat timing (run ``signoff_release_1_2``)
+   * - H2
+     - The ECO on the frozen slice keeps its own hold repair, which pads
+       narrow ends and may not use the delay cells. In release 1.1 it added
+       1,007 cells, and the check of the cell count reads only the frozen
+       slice and the top.
+     - serious
+     - The ECO keeps its script, as the release asks. The limit of 345,000
+       binds the frozen design, and ``make cells-check`` also prints the ECO
+       slice's and the top around it as notes; the sign-off record gives the
+       ECO's growth by cause.
+     - ``make eco-check`` and the record of run ``signoff_release_1_2``
+   * - H3
+     - The top's share of 105,000 had no margin, and the top already held
+       105,253 cells after its tree stage, before global route and the ECO
+       rounds.
+     - serious
+     - The shares are set from the measured counts of the full layouts: at
+       most 59,750 a slice and 106,000 in the top, 345,000 in all.
+     - ``make cells-check``
+   * - H4
+     - Leaves ordered by their flops' mean place in the stitch join links
+       that are longer than before: 5 slice links over 30 um became 98, and
+       the longest top link grew from 107 to 126 um. Long links load QN nets
+       that also carry functional data.
+     - medium
+     - The stage now reports the links' total and longest length: on the
+       release's layouts 21,756 to 24,434 um in the slice (longest 28.0 to
+       98.4 um) and 68,760 to 78,086 um in the top (129.9 to 193.1 um). A
+       nearest-first order halved the top's total link length (68,760 to
+       34,777 um) but needed 222 more hold cells in the top and about 95 more
+       in each slice, so the stitch order stays. The longest links are held
+       by the sign-off's slew and capacitance checks.
+     - the tree stage's ``SCAN REORDER`` lines; sign-off ``electrical``
+       (run ``signoff_release_1_2``)
+   * - H5
+     - The top's clock skew met its limit in release 1.1 by 1.2 ps, after the
+       routed tree had been balanced for that layout alone. A new placement
+       and netlist build a new tree.
+     - medium
+     - The top's clock check is an acceptance step of every trial. It failed
+       on the first full layout of the release (30.1 ps at SS, 39.7 ps at FF,
+       and the outer slices' registers 22 to 28 ps after the top's), which
+       led to the change in the specification's "Clock trees" (run
+       ``top_clock_outer_slices``): 27.6 and 25.9 ps on the release's layout.
+     - ``make top-clock-check`` in CI
+   * - H6
+     - The plan gives no figure for power, though some changes add load
+       (longer links, the slice's slew cells after legal placement).
+     - medium
+     - The sign-off record has a before-and-after table of power at TT at
+       every level, with slack, skew and cells.
+     - sign-off ``power`` (run ``signoff_release_1_2``)
+   * - H7
+     - The growth table's rows do not add up to the cells as placed (the
+       synthesized cells that the repair removes or rebuilds are missing),
+       the top's repair cells by net class include the 458 cells of the
+       scan-enable tree, and the links between leaves were quoted from two
+       different layouts.
+     - minor
+     - Rows and notes corrected, and every figure is taken from the
+       layouts of one run.
+     - run ``cell_recovery``

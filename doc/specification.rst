@@ -145,9 +145,9 @@ layouts gave (run ``cell_recovery``):
    * - synthesized
      - 57,312
      - 90,447
-   * - as placed
-     - 62,571
-     - 117,436
+   * - synthesized cells kept (the rest removed or rebuilt by repair)
+     - 56,497
+     - 88,721
    * - hold repair
      - 2,473 (1,469 at the tree, 1,004 at global route)
      - 15,650 (15,439 at the tree)
@@ -166,6 +166,15 @@ layouts gave (run ``cell_recovery``):
    * - clock tree
      - 317
      - 981
+   * - scan-enable tree
+     - 1
+     - 458
+   * - ECO rounds
+     - 0
+     - 5
+   * - as placed
+     - 62,571
+     - 117,436
 
 The hold cells by the paths that they feed, and the paths that miss the
 constraints' hold at FF once those cells are taken out again:
@@ -200,8 +209,8 @@ constraints' hold at FF once those cells are taken out again:
      - 3, -0.6 ps
 
 Most hold cells sit on scan links. The chains were stitched by location before
-the clock tree existed, so 3,221 of the slice's 7,847 links and 10,229 of the
-top's 14,448 joined flops on different leaves of the tree, whose latencies
+the clock tree existed, so 3,221 of the slice's 7,839 links and 9,936 of the
+top's 14,440 joined flops on different leaves of the tree, whose latencies
 differ by up to the tree's skew. A link has no logic, so it needs the whole
 difference as delay. The repair then built that delay from strings of BUFx2
 and BUFx4, because the kit's delay cells (HB1 to HB4) were barred with the
@@ -209,10 +218,11 @@ other weak cells.
 
 The setup repair cells came in at the first, timing-driven global placement,
 which buffers and sizes before the cells have spread. At the slice the later
-repair took 171 of them out again and kept the rest. At the top 4,399 of the
-11,232 setup and slew cells buffer nets of the slices' pins (the band's
-buses, up to 350 um long), 4,835 nets between the top's own cells, 1,037 the
-memories' pins, 465 the ports, and 954 are rebuilt logic.
+repair took 171 of them out again and kept the rest. At the top, of the 11,690
+setup, slew and scan-enable cells, 4,399 buffer nets of the slices' pins (the
+band's buses, up to 350 um long), 4,835 nets between the top's own cells,
+1,037 the memories' pins and 465 the ports, and 954 are rebuilt logic (a net
+that joins more than one of these counts once, in that order).
 
 The 400 tie cells of a slice hold the write masks of its six register files
 high, one tie cell for each of the 384 mask pins, because the repair gives
@@ -229,8 +239,8 @@ two minutes, and judged each at placement and global route (run
   and its length, and its flops are ordered by leaf: the flops of one leaf net
   follow each other in the order of the stitch, and the leaves follow in the
   order of their flops' mean place in the stitch. Only the links between
-  leaves keep the tree's skew: 419 in the slice (from 3,221) and about 1,300
-  in the top (from 10,229). We expect the scan links' hold cells to fall from
+  leaves keep the tree's skew: 419 in the slice and 1,333 in the top, from
+  3,538 and 10,467 in the same layouts' stitch. We expect the scan links' hold cells to fall from
   1,703 to under 100 in the slice and from 11,274 to under 600 in the top.
   Chains made again across leaves would keep fewer links between leaves, but
   they would move flops between chains and change each chain's length, which
@@ -252,9 +262,9 @@ two minutes, and judged each at placement and global route (run
   core missed hold in flat timing.
 * No repair during the slice's placements. The slice's global placements no
   longer keep their repair (``-keep_resize_below_overflow 0``), and the
-  repair after legal placement does the work on settled wires: about 740
+  repair after legal placement does the work on settled wires: about 780
   setup and 590 slew cells, against 2,213 before. The top keeps the repair of
-  its second placement, because there the same change added 1,750 cells: its
+  its second placement, because there the same change added 1,281 cells: its
   long nets of the slices' pins need the buffers either way, and the
   placement's repair places them better. The top's first placement, which
   only places the flops for the stitch, keeps no repair.
@@ -268,10 +278,20 @@ two minutes, and judged each at placement and global route (run
   the band, which the slices' outlines and the band's free tracks bound. We
   did not try it, since the changes above meet the plan without it.
 
-The plan for release 1.2 is therefore at most 60,000 cells a slice and 105,000
-in the top, 345,000 in all, and ``make cells-check`` holds each level and the
-whole to it. The trials gave 59,549 a slice and about 105,000 in the top at
-global route.
+The plan for release 1.2 is therefore at most 59,750 cells a slice and
+106,000 in the top, 345,000 in all, set from the trials' full layouts, and
+``make cells-check`` holds each level and the whole to it. The plan binds the
+frozen design. The ECO keeps its own script, so its growth is reported beside
+the plan and not held to it.
+
+Release 1.2 places 344,076 cells: 59,549 a slice and 105,880 in the top (run
+``cell_recovery``). The slice's hold cells fell from 2,473 to 242 (56 on scan
+links) and its setup, slew and tie cells from 2,613 to 1,177. The top's hold
+cells fell from 15,650 to 2,435. Its setup cells rose from 9,314 to 10,135:
+its synthesis follows the slices' new views (90,871 cells against 90,447),
+which took them to 9,750 in the first full layout, and the clock tree's new
+step for the outer slices (see "Clock trees") took 385 more. The ECO slice adds 887 cells to
+the frozen slice, 577 of them hold cells of the ECO's own repair.
 
 Number formats
 --------------
@@ -1088,6 +1108,24 @@ count from the mean arrival at their own registers, so an offset between the
 two means shifts every path between the levels against budgets that each level
 closed alone. 20 ps is the hold budget that the slice's budgets give those
 paths, the minimum input delay of ``dl_*`` and ``rst_n``.
+
+The outer slices' clock pins face the 10.8 um channels, which hold no rows, so
+their leaf buffers stand at the centre strip's edges and drive wires of about
+120 um across the inner slices. In release 1.2's first full layout the builder
+hung all four slices on one buffer in the strip, and the outer slices'
+registers came out 20 to 29 ps after the top's, with the level's skew at 30.1 ps
+at SS and 39.7 ps at FF (run ``top_clock_outer_slices``). A wire's delay is
+nearly the same at both corners while a buffer's halves at FF, so the outer
+branches cannot be matched by delaying the rest of the tree by one strong
+buffer: that left them 37 ps early at SS and still late at FF. The tree stage
+therefore puts one BUFx2 beside every other load of the buffer where the
+slices' branches part, which delays the inner slices, the registers and the
+memories by the same small step, and the ECO stage gives the outer slices'
+leaf buffers the faster flavour of the same cell on the routed tree. Made at
+the tree stage, that swap had the repair behind the tree move about 15,000
+more cells to SLVT (40% of the top's cells, against the limit of 35%), because
+the placement's wire estimate puts the outer slices far earlier than routing
+does.
 
 Floorplan and power of the slice
 --------------------------------

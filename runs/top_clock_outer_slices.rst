@@ -81,6 +81,11 @@ against mean).
      - 26.7 / 28.8
      - -5.2, -2.4 / 14.6, 17.3
      - PASS
+   * - one BUFx2 beside each other load, outer leaves made faster in the
+       ECO stage
+     - 27.6 / 25.9
+     - -6.4, -5.0 / 13.4, 14.7
+     - PASS
 
 The outer branches end in long wires, whose delay is nearly the same at SS and
 FF, while the rest of the tree is mostly buffers, whose delay halves at FF. A
@@ -94,8 +99,17 @@ wires on the outer branches made them later.
 Change
 ------
 
-The top's tree stage (``flow/top/cts.tcl``, "OUTER SLICES") gives the outer
-slices' leaf buffers the SLVT flavour of the same cell and puts one BUFx2
+The top's tree stage (``flow/top/cts.tcl``, "OUTER SLICES") puts one BUFx2
 (``outer_slice_delay``) beside every other load of the cell where the slices'
 branches part: the inner slices' leaf buffers and the two subtrees of the
-registers, memories and gates. The ECO stage's balance then works as before.
+registers, memories and gates. The ECO stage gives the outer slices' leaf
+buffers the SLVT flavour of the same cell on the routed tree, before its
+balance. The last two trials differ only in where that swap is made. Made at
+the tree stage, the repair behind the tree read the outer slices far earlier
+on the placement's wires than routing does, and moved about 15,000 more cells
+to SLVT to close the paths into them: the top held 42,446 SLVT cells (40.2%,
+over the 35% limit of ``make cells-check``), against 22,627 (21.4%) with the
+swap in the ECO stage.
+
+The top's setup on its own extraction fell from 15.5 ps to 10.4 ps with the
+change; the sign-off's figure is in run ``signoff_release_1_2``.
