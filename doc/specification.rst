@@ -2178,7 +2178,14 @@ stage:
   within 0.2 um of a new shape in any of the four copies are routed again.
 * The top's ECO rounds then repair timing on the ECO slice's timing views,
   with every cell in place held, and the final stage writes the layout with
-  the ECO slice's GDS merged in.
+  the ECO slice's GDS merged in. The clock tree is not balanced again there,
+  since the frozen table holds it to the frozen top's. In release 1.2 the
+  balance on the ECO views changed three leaf buffers, which that table would
+  have failed.
+* A round that changes no cell is taken back before the detailed router runs.
+  Ending the incremental global route alone had rerouted enough nets to take
+  the top around the ECO slice from +9.9 to +4.9 ps of setup with no cell
+  changed.
 
 The top around the ECO slice has its own sign-off configuration, with the
 patched RTL and benches, the ECO slice's views and a frozen table that holds

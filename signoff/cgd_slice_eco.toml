@@ -122,9 +122,18 @@ except = [
   "_065024_",
   "_065026_",
   "_065156_",
+  "_065157_",
+  "_065158_",
+  "_065159_",
+  "_065160_",
+  "_065161_",
   "_065162_",
   "_065163_",
-  "_065173_",
+  "_065167_",
+  "_065168_",
+  "_065170_",
+  "_065178_",
+  "_065179_",
   "_065180_",
   "_065181_",
   "_065182_",
@@ -679,7 +688,6 @@ except = [
   "_066298_",
   "_066299_",
   "_066300_",
-  "_066301_",
   "_066302_",
   "_066303_",
   "_066304_",
@@ -1052,7 +1060,6 @@ except = [
   "_097301_",
   "_097302_",
   "_097303_",
-  "_097304_",
   "_097609_",
   "_097610_",
   "_097611_",
@@ -1254,131 +1261,43 @@ except = [
   "_109621_",
   "_109623_",
   "_109624_",
-  "hold6363",
-  "hold6368",
-  "hold6370",
-  "hold6494",
-  "hold6506",
-  "hold6592",
-  "hold6649",
-  "hold6666",
-  "hold6670",
-  "hold7887",
-  "hold7915",
-  "hold7916",
-  "hold7917",
-  "hold7931",
-  "hold7937",
-  "hold7939",
-  "hold7940",
-  "hold7942",
-  "hold7943",
-  "hold7957",
-  "hold7959",
-  "hold7968",
-  "hold7969",
-  "hold7971",
-  "hold7973",
-  "hold7978",
-  "hold7981",
-  "hold7983",
-  "hold7985",
-  "hold7986",
-  "hold7988",
-  "hold7992",
-  "hold7994",
-  "hold7996",
-  "hold7997",
-  "hold7999",
-  "hold8008",
-  "hold8012",
-  "hold8015",
-  "hold8016",
-  "hold8017",
-  "hold8018",
-  "hold8020",
-  "hold8100",
-  "hold8448",
-  "hold8451",
-  "hold8453",
-  "hold8454",
-  "hold8459",
-  "hold8461",
-  "hold8467",
-  "hold8478",
-  "hold8482",
-  "hold8485",
-  "hold8486",
-  "hold8493",
-  "hold8497",
-  "hold8507",
-  "hold8515",
-  "hold8517",
-  "hold8518",
-  "hold8520",
-  "hold8533",
-  "hold8551",
-  "hold8553",
-  "hold8575",
-  "hold8603",
-  "hold8621",
-  "hold8659",
-  "hold8812",
-  "hold8813",
-  "hold8814",
-  "hold8815",
-  "hold8817",
-  "hold8820",
-  "hold8830",
-  "hold8834",
-  "hold8840",
-  "hold8857",
-  "hold8861",
-  "hold8866",
-  "hold8873",
-  "rebuffer1521",
-  "rebuffer2023",
-  "rebuffer2024",
-  "rebuffer2026",
-  "rebuffer2030",
-  "rebuffer2051",
-  "rebuffer2052",
-  "rebuffer2053",
-  "rebuffer2054",
-  "rebuffer2058",
-  "rebuffer2059",
-  "rebuffer2060",
-  "rebuffer2061",
-  "rebuffer2062",
-  "rebuffer2063",
-  "rebuffer2064",
-  "rebuffer2067",
-  "rebuffer2070",
-  "rebuffer2071",
-  "rebuffer2073",
-  "rebuffer2075",
-  "rebuffer2078",
-  "rebuffer2095",
-  "rebuffer2596",
-  "rebuffer2696",
-  "rebuffer2699",
-  "rebuffer2700",
-  "rebuffer2702",
-  "rebuffer2703",
-  "rebuffer3436",
-  "rebuffer3437",
-  "rebuffer3917",
-  "rebuffer3918",
-  "rebuffer3919",
-  "rebuffer3920",
-  "rebuffer3921",
-  "rebuffer3922",
-  "rebuffer3923",
-  "rebuffer3924",
-  "rebuffer3925",
-  "rebuffer4256",
-  "rebuffer6",
-  "rebuffer7",
-  "rebuffer921",
-  "rebuffer922",
+  "hold15395",
+  "hold15398",
+  "load_slew13282",
+  "load_slew13285",
+  "load_slew13286",
+  "load_slew13288",
+  "load_slew13289",
+  "load_slew13296",
+  "rebuffer14251",
+  "rebuffer14252",
+  "rebuffer14286",
+  "rebuffer14287",
+  "rebuffer14343",
+  "rebuffer14344",
+  "rebuffer14345",
+  "rebuffer14346",
+  "rebuffer14347",
+  "rebuffer14348",
+  "rebuffer14349",
+  "rebuffer14350",
+  "rebuffer14351",
+  "rebuffer14352",
+  "rebuffer14353",
+  "rebuffer14354",
+  "rebuffer14357",
+  "rebuffer14358",
+  "rebuffer14359",
+  "rebuffer14363",
+  "rebuffer14442",
+  "rebuffer14443",
+  "rebuffer14444",
+  "rebuffer14446",
+  "rebuffer14448",
+  "rebuffer14449",
+  "rebuffer14450",
+  "rebuffer14451",
+  "remap14477",
+  "remap14478",
+  "remap14742",
 ]

@@ -110,6 +110,15 @@ proc eco_round {round} {
   puts "ECO round $round: $added cells added, $slew_loads slew loads buffered, [llength $held] held, $unrouted of [dict size $changed] changed nets unrouted"
   global_route -end_incremental -congestion_report_file $out_dir/10_eco_congestion_$round.rpt
 
+  # A round that changed no cell is taken back before the detailed router runs:
+  # rerouting alone moved the top's worst setup path by up to 5 ps.
+  if {$added == 0 && [dict size $changed] == 0} {
+    undo_layout_trial
+    puts "ECO round $round: nothing to repair, taken back"
+    stage_report 10_eco_round_$round
+    return
+  }
+
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -output_drc $out_dir/10_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
@@ -136,9 +145,13 @@ proc eco_round {round} {
 # limit, for the slices' clock pins, which the balance does not count.
 source flow/top/clock_balance.tcl
 
+# The top around the ECO slice keeps the top's tree as it is: its sign-off holds
+# the tree, the logic and the placement to the top's.
+set tree_frozen [expr {[info exists ::env(TREE_FROZEN)] && $::env(TREE_FROZEN)}]
+
 # OUTER SLICES
 # Their leaf buffers take the faster flavour of the same cell (see the tree stage).
-foreach slice $outer_slices {
+foreach slice [expr {$tree_frozen ? {} : $outer_slices}] {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $slice/clk]] -filter "direction==output"]
   set leaf [get_property $driver instance]
   set twin [balance_faster_master [get_property $leaf ref_name]]
@@ -148,7 +161,7 @@ foreach slice $outer_slices {
   }
 }
 set clock_balance_target [expr {$cts_max_skew - 2}]
-set balanced [balance_clock_tree clk $clock_balance_target 4]
+set balanced [expr {$tree_frozen ? {} : [balance_clock_tree clk $clock_balance_target 4]}]
 puts "ECO: [llength $balanced] clock tree cells made faster"
 stage_report 10_eco_balanced
 
@@ -174,7 +187,7 @@ unset_clock_uncertainty -hold [dict values $capture_pins]
 # The rounds' new wires can move clock wires too: the tree is balanced again where
 # it left the target, and that is taken back if it leaves a new or deeper miss.
 set before [worst_slacks]
-set rebalanced [balance_clock_tree clk $clock_balance_target 4]
+set rebalanced [expr {$tree_frozen ? {} : [balance_clock_tree clk $clock_balance_target 4]}]
 set after [worst_slacks]
 set worse 0
 foreach was $before now $after {
