@@ -277,7 +277,7 @@ phase moves the sources, and the top's drop figure then no longer holds.
 ``make top-drop`` writes the points from the layout, and the drop must be
 judged again on them.
 
-The block draws 420.7 mW at TT on the bench's workload (``signoff_release_1_1_rc3``).
+The block draws 419.6 mW at TT on the bench's workload (``signoff_release_1_2``).
 That analysis counts each slice at 90.1 mW, the figure of its own sign-off,
 because the slice's timing view carries no power. Each memory counts at
 3.0 mW (``signoff/cgd_top_common.toml``, ``signoff/cgd_top.limits.toml``).
@@ -312,8 +312,8 @@ with setup judged at SS (0.63 V, 100 C) and hold at SS and FF
 (``constraints/cgd_top.sdc``, specification section "Timing budgets").
 
 The block's trees, as the project's clock check measures them on the routed
-top of release 1.1 (``make top-clock-check`` in run
-``signoff_release_1_1_rc3``, commit 5e1f042):
+top of release 1.2 (``make top-clock-check`` in run
+``signoff_release_1_2``, commit 5fc7386):
 
 .. list-table::
    :header-rows: 1
@@ -322,18 +322,19 @@ top of release 1.1 (``make top-clock-check`` in run
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - ``clk``
-     - 391.7 to 420.5
-     - 234.3 to 261.9
+     - 372.2 to 399.7
+     - 208.2 to 234.1
    * - ``pclk``
-     - 113.0 to 117.8
-     - 63.8 to 67.3
+     - 187.1 to 190.1
+     - 108.1 to 113.6
 
-The ``clk`` skew is 28.8 ps at SS and 27.6 ps at FF, within the 30 ps limit;
-the slices' clock pins are the latest sinks. The mean ``clk`` arrival at the
-registers at SS is 408.5 ps. The port budgets count from the
+The ``clk`` skew is 27.6 ps at SS and 25.9 ps at FF, within the 30 ps limit.
+The outer slices' clock pins are reached ahead of the rest of the tree
+(specification, "Clock trees"). The mean ``clk`` arrival at the registers at
+SS is 384.1 ps. The port budgets count from the
 mean clock arrival at the block's registers, not from the clock pin
 (specification, section "Timing budgets"). The parent must therefore read
-every budget as time after the block's registers see the edge, about 409 ps
+every budget as time after the block's registers see the edge, about 384 ps
 after it reaches the ``clk`` pin at SS, or build its own tree to that
 insertion.
 
@@ -499,37 +500,37 @@ current from them.
    * - ``cgd_slice``
      - 1.0%
      - sign-off, at the cells
-     - 0.544%
-     - 0.457%
-     - ``signoff_release_1_1_rc3``
+     - 0.532%
+     - 0.311%
+     - ``signoff_release_1_2``
    * - ``cgd_slice``
      - 1.0%
      - layout tool, every instance pin
-     - 0.605%
-     - 0.518%
-     - ``signoff_release_1_1_rc3`` (``make slice-power-drop``)
+     - 0.614%
+     - 0.364%
+     - ``signoff_release_1_2`` (``make slice-power-drop``)
    * - ``cgd_top``
      - 2.0%
      - sign-off, bumps to the slices' pins and the strip's cells
      - 1.550%
      - 1.699%
-     - ``signoff_release_1_1_rc3``
+     - ``signoff_release_1_2``
    * - sum, slice by sign-off
      - 3.0%
      -
-     - 2.09%
-     - 2.16%
+     - 2.08%
+     - 2.01%
      -
    * - sum, slice by the layout tool
      - 3.0%
      -
      - 2.16%
-     - 2.22%
+     - 2.06%
      -
 
-* The figures are from the routed layouts of run ``signoff_release_1_1_rc3``, at
-  TT on the workload. The ECO slice reads 0.544% and 0.458% by sign-off and
-  0.605% and 0.518% by the layout tool; the top around it reads 1.550% and 1.699%, as the frozen top.
+* The figures are from the routed layouts of run ``signoff_release_1_2``, at
+  TT on the workload. The ECO slice reads 0.532% and 0.311% by sign-off and
+  0.614% and 0.364% by the layout tool; the top around it reads 1.550% and 1.699%, as the frozen top.
 * Release 1.0 read 0.757% and 0.785% at the slice by sign-off, 1.895% and
   1.584% by the layout tool at the register files' supply pins, and 1.710%
   and 1.868% at the top: 3.6% on VDD with the layout tool's slice figure.
@@ -610,28 +611,28 @@ The ECO set keeps the frozen outline, 675 pins and six macros of the slice
 (``slice_eco``), and its abstract differs only in 536 obstruction shapes on
 M2 to M6 (``top_eco``). The top around it keeps the frozen top's outline,
 pins, pin order, logic, clock tree and placement, with no cell changed
-(``signoff_release_1_1_rc3``). The ECO slice's setup slack at sign-off is
-26.3 ps against the frozen slice's 26.5 ps (12.4 and 26.1 ps in release 1.0).
+(``signoff_release_1_2``). The ECO slice's setup slack at sign-off is
+29.6 ps against the frozen slice's 29.7 ps (12.4 and 26.1 ps in release 1.0).
 
 Open items
 ----------
 
-Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_1_rc3``).
+Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_2``).
 The items below are those of ``signoff/pending``, and the last one adds what
 the views leave open.
 
-* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone: 98
+* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone: 132
   ``M4.S.2`` markers at each, inside the register files' outlines in the slices, each
   an edge 24 nm long between a supply stripe of the kit's LEF of
   ``fakeregfile_128x64`` and the signal pin beside it, on which the router's
   wire ends. The kit's LEF draws them 24 nm apart, under the deck's 40 nm, and
   the kit has no layout for the register file; the slice's own drc on the
-  same view passed (runs ``drc_view_pins`` and ``signoff_release_1_1_rc3``).
-* The top's hold slack at FF is +1.4 ps at both tops, into the write data of
-  the y buffer ``u_ybuf0``, whose memory has only a typical view.
+  same view passed (runs ``drc_view_pins`` and ``signoff_release_1_2``).
+* The top's hold slack is +3.1 ps at both tops. Paths into the memories are
+  estimates, since they have only a typical view.
 * Timed from the hand-off's own netlist, SPEF and written SDC, the top
-  reads +15.5 ps of setup at SS in ``func``, against the sign-off's
-  +20.4 ps (run ``handoff``). The hand-off SPEF, from the layout tool's
+  reads +10.4 ps of setup at SS in ``func``, against the sign-off's
+  +15.3 ps (run ``handoff``). The hand-off SPEF, from the layout tool's
   extraction, holds about 8% more wire capacitance than the sign-off's, and
   the layout tool's timer takes slower arcs under the scan_en case analysis
   (run ``handoff_timing_gap``). A parent timing the top should take the SPEF

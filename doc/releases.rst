@@ -5,7 +5,57 @@ A release of Morpeth-CGD is one commit of the design, with one ``make signoff``
 on a clean clone of that commit behind its figures. Every release stays
 buildable: ``make signoff`` on a checkout of its commit rebuilds every level,
 the ECO included, and signs each off again. Release 1.0 is rebuilt from commit
-552d8ae and release 1.1 from commit 5e1f042.
+552d8ae, release 1.1 from commit 5e1f042 and release 1.2 from commit 5fc7386.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 5fc7386. Its sign-off figures come from run
+``signoff_release_1_2``: one ``make signoff`` on a clean clone of commit
+5fc7386, with the locked limits beside it. The same clone wrote the hand-off
+views (``make handoff``). The RTL, the testbench, the outlines, pins, macro
+places, power grids, the M6 band, the clocks and the constraints are those of
+release 1.1.
+
+Release 1.2 recovers in the layout the cells that release 1.1's layout added
+to the synthesized netlists: 344,076 cells as placed, against 367,720, within
+the plan's 345,000 (specification, "Cell counts"; run ``cell_recovery``).
+
+* The scan chains are ordered again once the clock tree is built. Each chain
+  keeps its flops, ports and length, and its flops follow each other leaf by
+  leaf, so that only 419 of the slice's 7,839 links and 1,333 of the top's
+  14,440 join two leaves, against 3,538 and 10,467 as stitched. A link has no
+  logic, so each link between leaves had needed the tree's skew as delay.
+* Hold repair alone may use the kit's delay cells (HB1 to HB4), one of which
+  replaces a string of two or three buffers, and the slice repairs only the
+  ends that miss its margin. Hold cells fell from 2,473 to 242 in the slice
+  and from 15,650 to 2,435 in the top.
+* The slice's global placements keep no repair, and the repair after legal
+  placement works on settled wires: 1,137 setup and slew cells against 2,213.
+  The top keeps its second placement's repair, which buffers its long nets
+  better than the later repair.
+* The six register files' 384 write-mask pins, which synthesis ties high,
+  share one tie cell per 16 pins: 40 tie cells a slice against 400.
+* The top's clock tree delays every other branch of the cell where the
+  slices' branches part by one BUFx2, and the ECO stage gives the outer
+  slices' leaf buffers the faster flavour. Without that, the new tree left the
+  outer slices' registers 22 to 28 ps after the top's and the skew at 39.7 ps
+  at FF (run ``top_clock_outer_slices``).
+* An ECO round that changes no cell is taken back before the detailed
+  router runs, and the top around the ECO slice keeps the top's clock tree,
+  which its frozen table holds.
+
+The slices and the ECO slice are SIGNOFF PASS, and both tops are OPEN on the
+``drc`` tool row alone, as in release 1.1. Release 1.2 misses three of its
+aims, which run ``signoff_release_1_2`` gives with their causes:
+
+* The slice's power at TT is 90.124 mW and the ECO slice's 90.342 mW, against
+  89.999 and 90.265 mW. The recovered repair cells saved 1.0 mW of the
+  slice's, but the scan links' longer wires and a clock tree with 36 more
+  buffers added as much. The top's power fell from 420.733 to 419.568 mW.
+* The top's setup at sign-off is +15.3 ps, 5.1 ps below release 1.1's
+  +20.4 ps, in the CG engine's scaling unit.
+* Flat timing in ``shift`` reads +3,326.8 ps, 159.6 ps below release 1.1's.
 
 Release 1.1
 -----------

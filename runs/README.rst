@@ -461,6 +461,42 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router; 98 deck markers inside the slices' register files
      - 16,588 (cells)
      - 117,436
+   * - `cell_recovery <cell_recovery.rst>`_, slice (release 1.2)
+     - extracted after detailed route
+     - 18.8
+     - 0
+     - 6.9
+     -
+     - 0 router
+     - 10,649
+     - 59,549
+   * - `top_clock_outer_slices <top_clock_outer_slices.rst>`_, top (release 1.2), eleven routed trials of the clock branches
+     - extracted after the final stage
+     - 10.4
+     - 0
+     - 4.1
+     -
+     - 0 router
+     - 94,665
+     - 105,880
+   * - `signoff_release_1_2 <signoff_release_1_2.rst>`_, slice (release 1.2)
+     - sign-off, both modes, clean clone
+     - 29.7
+     - 0
+     - 6.2
+     -
+     - 0 router, 0 deck markers
+     - 8,889 (cells)
+     - 59,549
+   * - `signoff_release_1_2 <signoff_release_1_2.rst>`_, top (release 1.2)
+     - sign-off, both modes, clean clone
+     - 15.3
+     - 0
+     - 3.1
+     -
+     - 0 router; 132 deck markers inside the slices' register files
+     - 15,534 (cells)
+     - 105,880
 
 Records that decided something without a layout of their own:
 

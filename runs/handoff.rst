@@ -467,3 +467,26 @@ The top timed from the views reads +15.5 ps of setup at SS in ``func`` (the
 same around the ECO slice), against the sign-off's +20.4 ps, for the causes of
 run ``handoff_timing_gap``; hold reads +3.2 ps against the sign-off's
 +1.4 ps.
+
+Release 1.2
+-----------
+
+``make handoff`` ran in the clean clone of run ``signoff_release_1_2`` at
+commit 5fc7386, after both top sign-off runs (18:58 to 19:01 on 2026-12-25).
+No layout stage was rebuilt. It wrote 44 views and every read-back passed
+(the spoiled copies failed, as they must). The manifest names commit
+5fc73869a917, with ``runs/signoff.csv`` changed in the working tree by the
+sign-off runs' ``--record``, and lists no input changed since any level's
+sign-off run.
+
+.. code-block:: text
+
+   ABSTRACT PASS: cgd_slice 105.84 x 165.24 um, 673 signal pins on M4 in the band (55.08 to 110.16 um), M6 open from 53.80 to 111.44 um but for 3 supply pairs at 63.240-63.912, 82.140-82.812, 101.040-101.712, with 670 obstruction and 46 supply shapes in all
+   READBACK TIMING func: setup 10.4 ps at SS, hold 5.7 ps at FF
+   READBACK TIMING shift: setup 3321.2 ps at SS, hold 5.7 ps at FF
+   MANIFEST build/handoff/manifest.rst: 44 views, 72 figures, 10 read-back logs, commit 5fc73869a917 (dirty)
+
+The top timed from the views reads +10.4 ps of setup at SS in ``func`` (the
+same around the ECO slice), against the sign-off's +15.3 ps, the same gap of
+4.9 ps as in release 1.1 (run ``handoff_timing_gap``); hold reads +5.7 ps
+against the sign-off's +3.1 ps.
