@@ -51,8 +51,9 @@ aims, which run ``signoff_release_1_2`` gives with their causes:
 
 * The slice's power at TT is 90.124 mW and the ECO slice's 90.342 mW, against
   89.999 and 90.265 mW. The recovered repair cells saved 1.0 mW of the
-  slice's, but the scan links' longer wires and a clock tree with 36 more
-  buffers added as much. The top's power fell from 420.733 to 419.568 mW.
+  slice's, but the logic's switching on the new placement and a clock tree
+  with 36 more buffers added as much. The top's power fell from 420.733 to
+  419.568 mW.
 * The top's setup at sign-off is +15.3 ps, 5.1 ps below release 1.1's
   +20.4 ps, in the CG engine's scaling unit.
 * Flat timing in ``shift`` reads +3,326.8 ps, 159.6 ps below release 1.1's.

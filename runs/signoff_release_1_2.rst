@@ -150,11 +150,18 @@ record):
      - 78.124
 
 The recovered repair cells saved 1.0 mW, but the logic's switching power rose
-by 0.65 mW and the clock tree's by 0.36 mW: the scan links, whose QN nets
-carry functional data, are 12% longer in all (21,756 to 24,434 um), and the
-tree built on the new placement has 36 more buffers. A trial that sized cells
-down with the spare slack after global route (``-recover_power``) read
-90.125 mW, no lower.
+by 0.65 mW and the clock tree's by 0.36 mW, whose tree on the new placement has
+36 more buffers. Two trials on the same slice, timed by ``signoff run --only
+power,slack``, did not recover it:
+
+* cells sized down with the spare slack after global route
+  (``-recover_power``): 90.125 mW;
+* the flops of each leaf joined nearest first, which cuts the scan links to
+  14,249 um against 24,434 um (links carry functional data on QN): 90.099 mW,
+  with 95 more hold cells.
+
+So the longer links account for little of the rise. The rest follows the new
+placement, which was not taken apart further.
 
 Misses
 ------
