@@ -851,6 +851,40 @@ ran on the first candidate's slice, whose layout is this release's, and passed
 and seed 6 passed (run ``drc_view_pins``). Every one of the project's checks
 passes.
 
+Release 1.2
+-----------
+
+Release 1.2 rests on run ``signoff_release_1_2``: one ``make signoff`` from a
+clean clone of commit 5fc7386, with the locked limits beside it, in which every
+step passed, and ``make handoff`` after it in the same clone. The testbench is
+the locked one, and ``lock`` passed at every level. An earlier clean run of
+commit 7d1313c was stopped after its slice runs, when the ECO slice failed
+``frozen`` on a stale except list.
+
+Checks that release 1.2 adds or changes, each seen to fail once:
+
+* ``make cells-check`` holds each level and the whole to the new plan; on
+  release 1.1's layouts it fails all three counts (62,571, 117,436 and
+  367,720 cells);
+* it also holds the SLVT share, which failed at 40.2% on the top whose outer
+  slices' leaf buffers were swapped at the tree stage (run
+  ``top_clock_outer_slices``);
+* the top's clock-tree check failed on the release's first full layout (30.1
+  and 39.7 ps, and the outer slices 22 to 28 ps after the top's registers);
+* the ECO sign-off's ``frozen`` table failed on the except list of release
+  1.1, which ``eco/except_list.py`` then wrote anew;
+* the scan reorder stops when a chain does not reach its ``scan_out`` port
+  through buffers and inverter pairs; it stopped so on the first trial, which
+  followed buffers alone.
+
+The top's ECO stage takes a round back when it changes no cell; it did so in
+both rounds of the top around the ECO slice. Its second balance of the clock
+tree has still not been seen to act.
+
+What was not run for release 1.2: a DRC or LVS of the hand-off files
+themselves, the four-state reset simulation (the RTL is unchanged), and the
+slices' drc with other seeds. Every one of the project's checks passes.
+
 Continuous integration
 ----------------------
 
