@@ -897,8 +897,8 @@ machine once space was freed (09:12 to 09:40 on 2026-12-25).
 
 For release 1.2, on a clean clone of commit 04367b1 (the flow of 5fc7386)
 with an empty build folder and an empty HOME, every one of the 27 steps passed
-in 24 minutes (19:03 to 19:27 on 2026-12-25), with nothing else but layout
-trials running.
+in 24 minutes (19:03 to 19:27 on 2026-12-25), beside a layout trial of the
+slice and its power run.
 
 For release 1.1, on a clean clone of commit a87e642 (the flow of 5e1f042)
 with an empty build folder and an empty HOME, every one of its 27 steps passed
