@@ -1125,7 +1125,8 @@ leaf buffers the faster flavour of the same cell on the routed tree. Made at
 the tree stage, that swap had the repair behind the tree move about 15,000
 more cells to SLVT (40% of the top's cells, against the limit of 35%), because
 the placement's wire estimate puts the outer slices far earlier than routing
-does.
+does. The routed top reads 27.6 ps of skew at SS and 25.9 ps at FF, every
+slice within 14.7 ps of the top's registers (run ``signoff_release_1_2``).
 
 Floorplan and power of the slice
 --------------------------------
