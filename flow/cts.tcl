@@ -2,10 +2,11 @@ source flow/load.tcl
 
 # CLOCK TREE
 # The tree's wires are estimated on M5 (19 ohm/um) rather than by the platform's
-# average clock wire, which is near three times worse.
+# average clock wire, which is near three times worse. The slew aim at the
+# registers sets how many registers a leaf buffer drives (see cts_max_slew).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew
 detailed_placement
 
 # CHAINS BY LEAF
