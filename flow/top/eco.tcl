@@ -2,6 +2,7 @@ set clock_tree_built 1
 source flow/load.tcl
 source flow/top/band.tcl
 source flow/hold_report.tcl
+source flow/top/flavour_swap.tcl
 
 # EXTRACTED WIRES
 # The repair reads the routed layout's own parasitics, so that it sees the paths
@@ -200,6 +201,16 @@ if {$worse} {
   puts "ECO: the second balance of the clock tree is taken back, [llength $rebalanced] cells"
 } else {
   puts "ECO: [llength $rebalanced] more clock tree cells made faster after the rounds"
+}
+# SETUP BY FLAVOUR
+# Paths of both clocks that end under the target on the routed layout take the
+# faster flavour of their slowest cells (flow/top/flavour_swap.tcl); no cell moves.
+# The top around the ECO slice keeps the top's cells.
+if {!$tree_frozen} {
+  foreach group {clk pclk} {
+    set faster [speed_up_by_flavour $group $flavour_target $flavour_hold_guard $flavour_max_cells]
+    puts "ECO: [llength $faster] cells of $group's paths made faster"
+  }
 }
 stage_report 10_eco
 save_stage 10_eco

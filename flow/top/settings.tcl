@@ -155,6 +155,10 @@ set hold_margin 3                      ;# ps
 # ECO
 set eco_setup_margin 15                ;# ps, on the routed layout's extraction
 set eco_hold_margin 3                  ;# ps; at 10 ps the first round took 7,686 buffers for 715 ends
+set apb_flow_output_budget 6500        ;# ps at the APB outputs from the tree on (constraints/cgd_top_flow.sdc)
+set flavour_target 20                  ;# ps: paths under it take faster cells (flow/top/flavour_swap.tcl)
+set flavour_hold_guard 10              ;# ps of hold slack that a changed cell keeps at both corners
+set flavour_max_cells 1000             ;# cells changed at most, for each clock
 # The sign-off read hold at FF 8.4 ps tighter than the routed layout's own
 # extraction on a path from u_slice2/ul_data[328] into the uplink station
 # behind its clock gate, where 157 ps of the capture clock's tree is not shared
