@@ -32,9 +32,17 @@ proc estimate_wires_by_rules {rules} {
 # CLOCK TREE WITH COPIED CLOCK GATES
 # Clock gates may be copied per sink cluster, so that no gate is clocked far ahead
 # of the registers it feeds. The tree is balanced for its sinks alone: it puts
-# no skew on purpose into the tree for the data paths.
-proc build_clock_tree_cloning_gates {args} {
-  clock_tree_synthesis {*}$args -clone_clock_gates -no_timing
+# no skew on purpose into the tree for the data paths, and stays within the
+# skew limit.
+proc build_clock_tree_cloning_gates {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew -clone_clock_gates -no_timing
+}
+
+# CLOCK TREE WITHIN A SKEW AND A SLEW
+# The skew limit bounds what the tree may spend on the data paths, and the slew
+# aimed at the registers' clock pins sets how many registers a leaf drives.
+proc build_clock_tree_within {max_skew max_slew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew -max_slew $max_slew
 }
 
 # SETUP REPAIR IN SMALL STEPS
