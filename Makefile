@@ -14,7 +14,7 @@ FORCE:
 SLICE := build/cgd_slice
 SLICE_RTL := $(call design_files,designs/cgd_slice.json)
 SLICE_SDC := constraints/cgd_slice.sdc
-SLICE_FLOW := flow/load.tcl flow/platform.tcl flow/slice/settings.tcl $(SLICE_SDC)
+SLICE_FLOW := flow/load.tcl flow/platform.tcl tools/layout_hooks.tcl flow/slice/settings.tcl $(SLICE_SDC)
 
 $(SLICE):
 	mkdir -p $@

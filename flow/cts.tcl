@@ -2,11 +2,10 @@ source flow/load.tcl
 
 # CLOCK TREE
 # The tree's wires are estimated on M5 (19 ohm/um) rather than by the platform's
-# average clock wire, which is near three times worse. The slew aim at the
-# registers sets how many registers a leaf buffer drives (see cts_max_slew).
+# average clock wire, which is near three times worse.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew
+build_clock_tree_within $cts_max_skew $cts_max_slew -root_buf $cts_root_buffer -buf_list $cts_buffers
 detailed_placement
 
 # CHAINS BY LEAF

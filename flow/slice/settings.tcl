@@ -71,11 +71,9 @@ set hold_margin 10                     ;# ps
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30                    ;# ps
-# Slew aimed at the registers' clock pins, in ps at SS. The libraries' own aim
-# gave 353 tree cells, 316 of them leaves of about 25 registers, and 5.4 mW at TT;
-# at 48 ps the tree has 272 cells and 243 leaves, the tree and the registers
-# take 0.5 mW less, and sign-off reads 36 ps at TT against its limit of 60 ps.
-set cts_max_slew 48
+# The libraries' own slew aim gave leaves of about 25 registers, and 0.5 mW
+# more at TT (run slice_clock_slew).
+set cts_max_slew 48                    ;# ps at the registers' clock pins, SS
 
 # GLOBAL ROUTE
 set layer_adjustment 0.25

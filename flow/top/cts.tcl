@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # it held skew on purpose (the builder kept 52 ps back for what routing may add
 # to such a tree, over the 30 ps limit), and the routed top read 53.5 ps of skew
 # at SS; balanced alone, 36.6 ps (run top_clock_skew_6).
-build_clock_tree_cloning_gates -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+build_clock_tree_cloning_gates $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # OUTER SLICES
 # The outer slices' clock pins face the channels, which have no rows, so their
