@@ -38,11 +38,10 @@ proc build_clock_tree_cloning_gates {max_skew args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew -clone_clock_gates -no_timing
 }
 
-# CLOCK TREE WITHIN A SKEW AND A SLEW
-# The skew limit bounds what the tree may spend on the data paths, and the slew
-# aimed at the registers' clock pins sets how many registers a leaf drives.
-proc build_clock_tree_within {max_skew max_slew args} {
-  clock_tree_synthesis {*}$args -max_skew $max_skew -max_slew $max_slew
+# CLOCK TREE WITHIN A SKEW LIMIT
+# The limit bounds what the tree may spend on the data paths.
+proc build_clock_tree_within {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
 # SETUP REPAIR IN SMALL STEPS
