@@ -5,7 +5,7 @@ source flow/load.tcl
 # average clock wire, which is near three times worse.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-build_clock_tree_within $cts_max_skew $cts_max_slew -root_buf $cts_root_buffer -buf_list $cts_buffers
+build_clock_tree_within $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 detailed_placement
 
 # CHAINS BY LEAF

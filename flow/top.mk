@@ -12,7 +12,7 @@ TOP_FLOW := flow/load.tcl flow/platform.tcl tools/layout_hooks.tcl flow/top/sett
 $(TOP):
 	mkdir -p $@
 
-$(TOP)/synth.sig: FORCE | $(TOP)
+$(TOP)/synth.sig: $(SLICE_VIEWS) FORCE | $(TOP)
 	@$(SIGN) $@ $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS) tools/synth.tcl flow/platform.tcl flow/top/settings.tcl "text:$(TOOL_VERSIONS)"
 
 $(TOP)/synth.v: $(TOP)/synth.sig
@@ -22,7 +22,7 @@ $(TOP)/synth.v: $(TOP)/synth.sig
 # $(call top_stage,STAGE,SCRIPT,INPUT,ENVIRONMENT[,DIR,SLICE_DIR])
 slice_views_in = $(1)/cgd_slice.lef $(1)/cgd_slice_SS.lib $(1)/cgd_slice_TT.lib $(1)/cgd_slice_FF.lib
 define top_stage
-$(or $(5),$(TOP))/$(1).sig: $(3) FORCE
+$(or $(5),$(TOP))/$(1).sig: $(3) $(call slice_views_in,$(or $(6),$(SLICE_DIR))) FORCE
 	@$(SIGN) $$@ $(3) $(TOP_FLOW) $(call slice_views_in,$(or $(6),$(SLICE_DIR))) flow/$(2).tcl "text:$(TOOL_VERSIONS)"
 
 $(or $(5),$(TOP))/$(1).odb: $(or $(5),$(TOP))/$(1).sig

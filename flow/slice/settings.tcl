@@ -71,9 +71,6 @@ set hold_margin 10                     ;# ps
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30                    ;# ps
-# The libraries' own slew aim gave leaves of about 25 registers, and 0.5 mW
-# more at TT (run slice_clock_slew).
-set cts_max_slew 48                    ;# ps at the registers' clock pins, SS
 
 # GLOBAL ROUTE
 set layer_adjustment 0.25
