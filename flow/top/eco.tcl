@@ -179,11 +179,40 @@ foreach end [get_fanout -from $slice_outputs -endpoints_only -flat] {
 puts "ECO: [dict size $capture_pins] register clock pins behind the slices' outputs get a hold uncertainty of $slice_end_hold_uncertainty ps"
 set_clock_uncertainty -hold $slice_end_hold_uncertainty [dict values $capture_pins]
 
+# ENDS FED BY THE STREAM INPUTS
+# Their registers' clock pins get the hold uncertainty of port_end_hold_uncertainty
+# while the rounds repair (see flow/top/settings.tcl). A register that the slices
+# feed too keeps the larger of the two. Clock gates are left out, since the timer
+# would carry their pin's uncertainty to every register behind them.
+set port_capture_pins [dict create]
+foreach end [get_fanout -from [get_ports $port_end_hold_inputs] -endpoints_only -flat] {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $end] -filter "is_clock"] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] || [get_property $inst is_memory] || [get_property $inst is_clock_gate]} continue
+    dict set port_capture_pins [get_full_name $pin] $pin
+  }
+}
+puts "ECO: [dict size $port_capture_pins] register clock pins behind the stream inputs get a hold uncertainty of $port_end_hold_uncertainty ps"
+if {[dict size $port_capture_pins]} {
+  set_clock_uncertainty -hold [expr {max($port_end_hold_uncertainty, $slice_end_hold_uncertainty)}] [dict values $port_capture_pins]
+}
+
 eco_round 1
 eco_round 2
 
+# SETUP BY FLAVOUR
+# Run while the ends behind the slices and the stream inputs still hold their
+# larger hold uncertainty, so that the hold guard counts it.
+foreach group {clk pclk} {
+  set faster [speed_up_by_flavour $group $flavour_target $flavour_hold_guard $flavour_max_cells $flavour_max_passes]
+  puts "ECO: [llength $faster] cells of $group's paths made faster"
+}
+
 # The constraints' own uncertainty again, for the stage's figures
 unset_clock_uncertainty -hold [dict values $capture_pins]
+if {[dict size $port_capture_pins]} {
+  unset_clock_uncertainty -hold [dict values $port_capture_pins]
+}
 
 # The rounds' new wires can move clock wires too: the tree is balanced again where
 # it left the target, and that is taken back if it leaves a new or deeper miss.
@@ -201,16 +230,6 @@ if {$worse} {
   puts "ECO: the second balance of the clock tree is taken back, [llength $rebalanced] cells"
 } else {
   puts "ECO: [llength $rebalanced] more clock tree cells made faster after the rounds"
-}
-# SETUP BY FLAVOUR
-# Paths of both clocks that end under the target on the routed layout take the
-# faster flavour of their slowest cells (flow/top/flavour_swap.tcl); no cell moves.
-# The top around the ECO slice keeps the top's cells.
-if {!$tree_frozen} {
-  foreach group {clk pclk} {
-    set faster [speed_up_by_flavour $group $flavour_target $flavour_hold_guard $flavour_max_cells]
-    puts "ECO: [llength $faster] cells of $group's paths made faster"
-  }
 }
 stage_report 10_eco
 save_stage 10_eco

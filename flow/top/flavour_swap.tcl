@@ -1,23 +1,20 @@
-# SETUP BY FLAVOUR ON THE ROUTED TOP
-# A cell on a path that ends under its target takes the faster threshold flavour
-# of the same cell (SLVT for LVT), which has the same outline and pins, so no
-# cell moves and no wire changes. Each pass takes, on every path still under the
-# target, the one cell whose arc is the slowest of those that may change; a cell
-# is changed only where the hold slack through it stays at or above the guard at
-# both corners, and is changed back if the change takes it below.
-#
-# Slacks and delays are in ps, on the timer's present parasitics.
+# SETUP BY FLAVOUR
+# A cell is changed only where the hold slack through it stays at the guard at
+# both corners, and is changed back otherwise. SLVT and LVT cells share their
+# outlines and pins, so no cell moves and no wire changes. Hold cells keep their
+# flavour, since their delay is what hold repair placed.
 
-# The faster flavour of a master, or nothing.
+# The faster flavour of a master that the flow may use, or nothing.
 proc flavour_faster_master {master} {
+  global hold_cells dont_use
+  if {[lsearch -exact $hold_cells $master] >= 0} { return "" }
   if {![regexp {^(.+)_ASAP7_75t_L$} $master -> base]} { return "" }
   set twin ${base}_ASAP7_75t_SL
+  foreach pattern $dont_use {
+    if {[string match $pattern $twin]} { return "" }
+  }
   if {![llength [get_lib_cells -quiet */$twin]]} { return "" }
   return $twin
-}
-
-proc flavour_slower_master {master} {
-  return [regsub {_SL$} $master _L]
 }
 
 # Worst hold slack through an instance's outputs, over both corners.
@@ -30,9 +27,9 @@ proc flavour_hold_slack {inst} {
   return $worst
 }
 
-# Speeds up the paths of one group that end under target_ps. Returns the names
-# of the cells changed.
-proc speed_up_by_flavour {group target_ps hold_guard_ps max_cells {max_passes 40}} {
+# Takes, on every path of one group that ends under target_ps, the slowest arc
+# whose cell may change, pass by pass. Returns the names of the cells changed.
+proc speed_up_by_flavour {group target_ps hold_guard_ps max_cells max_passes} {
   set changed {}
   set refused [dict create]
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
@@ -43,7 +40,6 @@ proc speed_up_by_flavour {group target_ps hold_guard_ps max_cells {max_passes 40
     set seen [dict create]
     foreach path $paths {
       if {[llength $changed] >= $max_cells} break
-      # The slowest arc on the path whose cell may change
       set best ""
       set best_delay -1
       set previous ""
@@ -77,8 +73,7 @@ proc speed_up_by_flavour {group target_ps hold_guard_ps max_cells {max_passes 40
       lappend changed $name
       incr taken
     }
-    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-    puts [format "FLAVOUR %s pass %d: %d cells faster, %d in all, %d paths were under %.1f ps" \
+    puts [format "FLAVOUR %s pass %d: %d cells faster, %d in all, %d paths under %.1f ps" \
       $group $pass $taken [llength $changed] [llength $paths] $target_ps]
     if {$taken == 0 || [llength $changed] >= $max_cells} break
   }

@@ -159,6 +159,7 @@ set apb_flow_output_budget 6500        ;# ps at the APB outputs from the tree on
 set flavour_target 20                  ;# ps: paths under it take faster cells (flow/top/flavour_swap.tcl)
 set flavour_hold_guard 10              ;# ps of hold slack that a changed cell keeps at both corners
 set flavour_max_cells 1000             ;# cells changed at most, for each clock
+set flavour_max_passes 40
 # The sign-off read hold at FF 8.4 ps tighter than the routed layout's own
 # extraction on a path from u_slice2/ul_data[328] into the uplink station
 # behind its clock gate, where 157 ps of the capture clock's tree is not shared
@@ -167,6 +168,12 @@ set flavour_max_cells 1000             ;# cells changed at most, for each clock
 # with this much hold uncertainty at their clock pins, the constraints' 8 ps
 # and 7 ps more, in the ECO rounds alone.
 set slice_end_hold_uncertainty 15      ;# ps
+# Flat timing takes the port budgets from a register near the mean arrival of
+# every register of the die, the slices' included, so the slices' offset from
+# the top's registers moves the stream inputs' hold there. Their registers are
+# repaired with the offset's limit of 20 ps added, in the ECO rounds.
+set port_end_hold_uncertainty 28       ;# ps: the constraints' 8 and 20 more
+set port_end_hold_inputs {chan_t* rx_t* eq_tready}
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
