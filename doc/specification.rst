@@ -284,14 +284,52 @@ The plan for release 1.2 is therefore at most 59,750 cells a slice and
 frozen design. The ECO keeps its own script, so its growth is reported beside
 the plan and not held to it.
 
-Release 1.2 places 344,076 cells: 59,549 a slice and 105,880 in the top (run
-``cell_recovery``). The slice's hold cells fell from 2,473 to 242 (56 on scan
+The plan's first full layouts placed 344,076 cells: 59,549 a slice and
+105,880 in the top (run ``cell_recovery``). The slice's hold cells fell from 2,473 to 242 (56 on scan
 links) and its setup, slew and tie cells from 2,613 to 1,177. The top's hold
 cells fell from 15,650 to 2,435. Its setup cells rose from 9,314 to 10,135:
 its synthesis follows the slices' new views (90,871 cells against 90,447),
 which took them to 9,750 in the first full layout, and the clock tree's new
 step for the outer slices (see "Clock trees") took 385 more. The ECO slice adds 887 cells to
 the frozen slice, 577 of them hold cells of the ECO's own repair.
+
+Power and timing after the recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those layouts met the cell plan but left the top's setup 5.1 ps below release
+1.1's, flat timing in ``shift`` 159.6 ps below it, and the slice's power at TT
+above release 1.1's (90.124 against 89.999 mW; run ``signoff_release_1_2``).
+Three changes in the top's layout close the first two, with the RTL, the
+sign-off constraints and the cell plan unchanged:
+
+* The APB read path (``paddr`` through the register decode to ``prdata``) is
+  combinational. Sign-off's budgets of 3 ns at each side leave it more than
+  3 ns, so no repair ever sized it, and it followed the placement. From the
+  clock tree on, the layout gives the APB outputs 6.5 ns, which leaves the
+  path about 0.45 ns. Flat timing and sign-off keep the 3 ns budgets.
+* On the routed top, the slowest cell of every ``clk`` or ``pclk`` path under
+  20 ps takes the SLVT cell of the same outline and pins, where the hold
+  slack through it stays at 10 ps or more at both corners
+  (``flow/top/flavour_swap.tcl``). No cell moves and no wire changes. The
+  top's worst paths in the scaling unit already use SLVT cells.
+* Flat timing takes the port budgets from a register near the mean arrival of
+  every register of the die, the slices' included, so the slices' offset
+  from the top's registers (at most 20 ps, see "Clock trees") moves the hold
+  of every path from a stream input there. The registers behind the stream
+  inputs are repaired in the top's ECO rounds with those 20 ps added to the
+  constraints' 8 ps of hold uncertainty, as the registers behind the slices'
+  outputs are with 7 ps. With a slice whose registers lay 10 to 17 ps before
+  the top's at SS, ``eq_tready`` into ``u_eq_out.last_taken`` had read
+  -4.1 ps of hold at SS in flat timing (run ``slice_clock_slew``).
+
+The slice's clock tree is where its power rose, and a tree aimed at 48 ps of
+slew at the registers, with 272 cells instead of 353, read 89.624 mW at TT. It
+also reaches the slice's registers 13 ps sooner, and the top built on those
+views failed its clock check (38.5 ps of skew at SS, the outer slices 25 ps
+after the top's registers) and missed setup by 98.8 ps before its ECO rounds:
+the top's tree step for the outer slices is set for the slice's present
+insertion delay (run ``slice_clock_slew``). The slice keeps its tree, and its
+power stays above release 1.1's.
 
 Number formats
 --------------

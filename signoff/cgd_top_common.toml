@@ -182,8 +182,10 @@ from = ["u_apb.u_core.measure_word*"]
 reason = "the measurement word changes only when a request is answered, and the APB side takes it behind the synchronized acknowledge"
 
 # POWER
-# A slice draws what its own sign-off measured on the workload at TT (90.05 mW),
-# since its timing view carries no power.
+# A slice draws 90.1 mW, its own sign-off's power at TT on the workload in release
+# 1.1 (89.999 mW) rounded up, since its timing view carries no power. Release
+# 1.2's slice reads 90.124 mW and the ECO slice 90.342 mW; the top's figure is
+# kept on release 1.1's slice, so that it compares the top's own cells.
 # Micro-bumps at a 25 um pitch, VDD and VSS in a checkerboard, as 12 um pads
 # centred on the die; each pad feeds at three points along each of its net's M9
 # straps that lie under it. flow/top/drop_check.tcl writes these lines from the
