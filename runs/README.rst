@@ -497,6 +497,24 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router; 132 deck markers inside the slices' register files
      - 15,534 (cells)
      - 105,880
+   * - `slice_clock_slew <slice_clock_slew.rst>`_, slice, trial b (not kept)
+     - sign-off, slack, power and clocks only
+     - 24.6
+     - 0
+     - 6.3
+     -
+     - not read
+     - 10,652
+     - 59,682
+   * - `top_closure_1_2 <top_closure_1_2.rst>`_, top (release 1.2)
+     - extracted after the final stage
+     - 20.0
+     - 0
+     - 4.7
+     -
+     - 0 router
+     - 94,253
+     - 105,389
 
 Records that decided something without a layout of their own:
 
