@@ -326,3 +326,71 @@ answered there.
      - Rows and notes corrected, and every figure is taken from the
        layouts of one run.
      - run ``cell_recovery``
+
+Release 1.2: power and timing after the recovery
+------------------------------------------------
+
+The changes that close the top's setup and flat timing after the cell
+recovery (specification, "Power and timing after the recovery") and the
+slice's tree trial were reviewed once against the requirements, with their
+scripts, before the release's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The tree's skew limit and slew aim are options of the layout tool's
+       own tree builder, and the layout scripts passed them directly.
+     - serious
+     - Both stand in the layout hooks (``build_clock_tree_within``, and the
+       skew limit as an argument of ``build_clock_tree_cloning_gates``); the
+       trees are the same.
+     - the slice's and the top's tree stages (run ``top_closure_1_2``)
+   * - J2
+     - The slice's faster tree moves the slices' registers against the
+       top's, and the top was first judged on the slice's old views.
+     - serious
+     - The top was built again on the new views, failed its clock check and
+       setup, and the slice kept its tree. The top's stages now depend on
+       the slice's view files.
+     - run ``slice_clock_slew``; ``make top-clock-check``
+   * - J3
+     - The flavour swap ran after the larger hold uncertainties of the ends
+       behind the slices and the stream inputs had been lifted, so it could
+       take back the margin that those ends were repaired for. It could also
+       give a hold cell a barred SLVT master.
+     - serious
+     - The swap runs before the uncertainties are lifted, and leaves hold
+       cells and masters that the flow bars alone.
+     - flat timing in both modes (run ``top_closure_1_2``)
+   * - J4
+     - A clock gate's pin in the stream inputs' list carries its hold
+       uncertainty to every register behind the gate, which the stream
+       inputs do not feed.
+     - medium
+     - Clock gates are left out of the list: 177 cells in the first ECO
+       round instead of 260.
+     - the ECO stage's log (run ``top_closure_1_2``)
+   * - J5
+     - The APB outputs' 6.5 ns budget holds in the layout stages only
+       because flat timing reads the constraints without the layout's
+       settings; the flow's own checks read it too.
+     - medium
+     - The constraints take the budget only where the layout's settings set
+       it and the tree is built, and flat timing's ``shift`` figure is read
+       against sign-off's 3 ns budgets (+3,612.0 ps, against the sign-off's
+       own shift slack).
+     - ``make top-flat-timing``; the sign-off's ``slack`` in ``shift``
+   * - J6
+     - The top around the ECO slice skipped the flavour swap without a
+       reason.
+     - minor
+     - It runs there too; the frozen table allows sizes. Its five paths
+       under 20 ps had no cell left to change.
+     - sign-off ``frozen`` of ``cgd_top_eco``
