@@ -14,8 +14,27 @@ gds = "build/cgd_top_eco/final.gds"
 # FROZEN LAYOUT
 # The top starts from its own signed-off layout. Only the timing views of the
 # slices changed, so the top's repair may size cells and add buffers, and every
-# cell in place stays where it stands.
+# other cell in place stays where it stands. The except list names the cells
+# that the repair resized and the legalizer moved; eco/top_except_list.py
+# writes it from the two final DEFs.
 [frozen]
 start = "build/cgd_top/11_final.def"
 keep = ["outline", "pins", "pin_order", "logic", "clock_tree", "placement"]
-reason = "the slices' norm accumulators grew to 26 bits behind the same ports, which moves the slices' output timing only; the top's ECO rounds change no cell on the ECO views"
+reason = "the slices' norm accumulators grew to 26 bits behind the same ports, which moves the slices' output timing only; the top's ECO rounds on the ECO views resized 13 cells, which the legalizer moved with two neighbours by a few sites"
+except = [
+  "load_slew74162",
+  "load_slew74717",
+  "rebuffer59355",
+  "rebuffer59356",
+  "rebuffer59368",
+  "rebuffer59370",
+  "rebuffer66815",
+  "rebuffer67190",
+  "rebuffer71508",
+  "rebuffer71819",
+  "rebuffer76466",
+  "rebuffer76479",
+  "rebuffer77670",
+  "rebuffer77671",
+  "rebuffer77676",
+]
