@@ -277,7 +277,7 @@ phase moves the sources, and the top's drop figure then no longer holds.
 ``make top-drop`` writes the points from the layout, and the drop must be
 judged again on them.
 
-The block draws 419.6 mW at TT on the bench's workload (``signoff_release_1_2``).
+The block draws 419.0 mW at TT on the bench's workload (``signoff_release_1_2_rc2``).
 That analysis counts each slice at 90.1 mW, the figure of its own sign-off,
 because the slice's timing view carries no power. Each memory counts at
 3.0 mW (``signoff/cgd_top_common.toml``, ``signoff/cgd_top.limits.toml``).
@@ -313,7 +313,7 @@ with setup judged at SS (0.63 V, 100 C) and hold at SS and FF
 
 The block's trees, as the project's clock check measures them on the routed
 top of release 1.2 (``make top-clock-check`` in run
-``signoff_release_1_2``, commit 5fc7386):
+``signoff_release_1_2_rc2``, commit 43f379d):
 
 .. list-table::
    :header-rows: 1
@@ -322,11 +322,11 @@ top of release 1.2 (``make top-clock-check`` in run
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - ``clk``
-     - 372.2 to 399.7
-     - 208.2 to 234.1
+     - 368.1 to 397.4
+     - 206.9 to 232.2
    * - ``pclk``
-     - 187.1 to 190.1
-     - 108.1 to 113.6
+     - 186.6 to 189.5
+     - 107.8 to 113.4
 
 The ``clk`` skew is 27.6 ps at SS and 25.9 ps at FF, within the 30 ps limit.
 The outer slices' clock pins are reached ahead of the rest of the tree
@@ -502,19 +502,19 @@ current from them.
      - sign-off, at the cells
      - 0.532%
      - 0.311%
-     - ``signoff_release_1_2``
+     - ``signoff_release_1_2_rc2``
    * - ``cgd_slice``
      - 1.0%
      - layout tool, every instance pin
      - 0.614%
      - 0.364%
-     - ``signoff_release_1_2`` (``make slice-power-drop``)
+     - ``signoff_release_1_2_rc2`` (``make slice-power-drop``)
    * - ``cgd_top``
      - 2.0%
      - sign-off, bumps to the slices' pins and the strip's cells
-     - 1.550%
-     - 1.699%
-     - ``signoff_release_1_2``
+     - 1.55%
+     - 1.70%
+     - ``signoff_release_1_2_rc2``
    * - sum, slice by sign-off
      - 3.0%
      -
@@ -528,9 +528,10 @@ current from them.
      - 2.06%
      -
 
-* The figures are from the routed layouts of run ``signoff_release_1_2``, at
-  TT on the workload. The ECO slice reads 0.532% and 0.311% by sign-off and
-  0.614% and 0.364% by the layout tool; the top around it reads 1.550% and 1.699%, as the frozen top.
+* The figures are from the routed layouts of run ``signoff_release_1_2_rc2``,
+  at TT on the workload. The ECO slice reads 0.532% and 0.311% by sign-off
+  and 0.614% and 0.364% by the layout tool; the top around it reads
+  1.55% and 1.70%, as the frozen top.
 * Release 1.0 read 0.757% and 0.785% at the slice by sign-off, 1.895% and
   1.584% by the layout tool at the register files' supply pins, and 1.710%
   and 1.868% at the top: 3.6% on VDD with the layout tool's slice figure.
@@ -610,29 +611,30 @@ Note these points about the views:
 The ECO set keeps the frozen outline, 675 pins and six macros of the slice
 (``slice_eco``), and its abstract differs only in 536 obstruction shapes on
 M2 to M6 (``top_eco``). The top around it keeps the frozen top's outline,
-pins, pin order, logic, clock tree and placement, with no cell changed
-(``signoff_release_1_2``). The ECO slice's setup slack at sign-off is
+pins, pin order, logic, clock tree and placement, but for 13 cells that its
+ECO rounds resized and the legalizer moved with two neighbours, and one slew
+buffer that they added (``signoff_release_1_2_rc2``). The ECO slice's setup slack at sign-off is
 29.6 ps against the frozen slice's 29.7 ps (12.4 and 26.1 ps in release 1.0).
 
 Open items
 ----------
 
-Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_2``).
+Both slices are signed off (SIGNOFF PASS in run ``signoff_release_1_2_rc2``).
 The items below are those of ``signoff/pending``, and the last one adds what
 the views leave open.
 
-* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone: 132
+* ``cgd_top`` and the top around the ECO slice are OPEN on ``drc`` alone: 98
   ``M4.S.2`` markers at each, inside the register files' outlines in the slices, each
   an edge 24 nm long between a supply stripe of the kit's LEF of
   ``fakeregfile_128x64`` and the signal pin beside it, on which the router's
   wire ends. The kit's LEF draws them 24 nm apart, under the deck's 40 nm, and
   the kit has no layout for the register file; the slice's own drc on the
-  same view passed (runs ``drc_view_pins`` and ``signoff_release_1_2``).
-* The top's hold slack is +3.1 ps at both tops. Paths into the memories are
+  same view passed (runs ``drc_view_pins`` and ``signoff_release_1_2_rc2``).
+* The top's hold slack at FF is +3.8 ps at both tops. Paths into the memories are
   estimates, since they have only a typical view.
 * Timed from the hand-off's own netlist, SPEF and written SDC, the top
-  reads +10.4 ps of setup at SS in ``func``, against the sign-off's
-  +15.3 ps (run ``handoff``). The hand-off SPEF, from the layout tool's
+  reads +15.1 ps of setup at SS in ``func``, against the sign-off's
+  +22.9 ps (run ``handoff``, section "Release 1.2"). The hand-off SPEF, from the layout tool's
   extraction, holds about 8% more wire capacitance than the sign-off's, and
   the layout tool's timer takes slower arcs under the scan_en case analysis
   (run ``handoff_timing_gap``). A parent timing the top should take the SPEF

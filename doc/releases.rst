@@ -5,20 +5,20 @@ A release of Morpeth-CGD is one commit of the design, with one ``make signoff``
 on a clean clone of that commit behind its figures. Every release stays
 buildable: ``make signoff`` on a checkout of its commit rebuilds every level,
 the ECO included, and signs each off again. Release 1.0 is rebuilt from commit
-552d8ae, release 1.1 from commit 5e1f042 and release 1.2 from commit 5fc7386.
+552d8ae, release 1.1 from commit 5e1f042 and release 1.2 from commit 43f379d.
 
 Release 1.2
 -----------
 
-Release 1.2 is commit 5fc7386. Its sign-off figures come from run
-``signoff_release_1_2``: one ``make signoff`` on a clean clone of commit
-5fc7386, with the locked limits beside it. The same clone wrote the hand-off
+Release 1.2 is commit 43f379d. Its sign-off figures come from run
+``signoff_release_1_2_rc2``: one ``make signoff`` on a clean clone of commit
+43f379d, with the locked limits beside it. The same clone wrote the hand-off
 views (``make handoff``). The RTL, the testbench, the outlines, pins, macro
-places, power grids, the M6 band, the clocks and the constraints are those of
-release 1.1.
+places, power grids, the M6 band, the clocks and the sign-off constraints are
+those of release 1.1.
 
 Release 1.2 recovers in the layout the cells that release 1.1's layout added
-to the synthesized netlists: 344,076 cells as placed, against 367,720, within
+to the synthesized netlists: 343,585 cells as placed, against 367,720, within
 the plan's 345,000 (specification, "Cell counts"; run ``cell_recovery``).
 
 * The scan chains are ordered again once the clock tree is built. Each chain
@@ -29,7 +29,7 @@ the plan's 345,000 (specification, "Cell counts"; run ``cell_recovery``).
 * Hold repair alone may use the kit's delay cells (HB1 to HB4), one of which
   replaces a string of two or three buffers, and the slice repairs only the
   ends that miss its margin. Hold cells fell from 2,473 to 242 in the slice
-  and from 15,650 to 2,435 in the top.
+  and from 15,650 to 2,528 in the top.
 * The slice's global placements keep no repair, and the repair after legal
   placement works on settled wires: 1,137 setup and slew cells against 2,213.
   The top keeps its second placement's repair, which buffers its long nets
@@ -45,18 +45,30 @@ the plan's 345,000 (specification, "Cell counts"; run ``cell_recovery``).
   router runs, and the top around the ECO slice keeps the top's clock tree,
   which its frozen table holds.
 
-The slices and the ECO slice are SIGNOFF PASS, and both tops are OPEN on the
-``drc`` tool row alone, as in release 1.1. Release 1.2 misses three of its
-aims, which run ``signoff_release_1_2`` gives with their causes:
+The first candidate (commit 5fc7386, run ``signoff_release_1_2``) left the
+top's setup at +15.3 ps and flat timing in ``shift`` at +3,326.8 ps, 5.1 and
+159.6 ps below release 1.1's. Three changes in the top's layout closed them
+(specification, "Power and timing after the recovery"; run
+``top_closure_1_2``):
 
-* The slice's power at TT is 90.124 mW and the ECO slice's 90.342 mW, against
-  89.999 and 90.265 mW. The recovered repair cells saved 1.0 mW of the
-  slice's, but the logic's switching on the new placement and a clock tree
-  with 36 more buffers added as much. The top's power fell from 420.733 to
-  419.568 mW.
-* The top's setup at sign-off is +15.3 ps, 5.1 ps below release 1.1's
-  +20.4 ps, in the CG engine's scaling unit.
-* Flat timing in ``shift`` reads +3,326.8 ps, 159.6 ps below release 1.1's.
+* From the clock tree on, the layout gives the APB outputs 6.5 ns, so that the
+  combinational read path from ``paddr`` to ``prdata`` is sized. Sign-off and
+  flat timing keep the 3 ns budgets.
+* The ECO stage gives the slowest cell of each path under 20 ps the SLVT cell
+  of the same outline, where the hold through it keeps 10 ps (235 cells).
+* The registers behind the stream inputs are repaired with the hierarchy's
+  offset limit of 20 ps added to their hold uncertainty, because flat timing
+  takes the port budgets from the mean over every register of the die.
+
+The slices and the ECO slice are SIGNOFF PASS, and both tops are OPEN on the
+``drc`` tool row alone, as in release 1.1. Release 1.2 misses one of its aims:
+the slice's power at TT is 90.124 mW and the ECO slice's 90.342 mW, against
+89.999 and 90.265 mW. The recovered repair cells saved 1.0 mW of the slice's,
+but the logic's switching on the new placement and a clock tree with 36 more
+buffers added as much. A tree aimed at 48 ps of slew saved 0.5 mW, but it
+reaches the slice's registers 13 ps sooner, and the top built on those views
+failed its clock check (run ``slice_clock_slew``). The top's power fell from
+420.733 to 419.029 mW.
 
 Release 1.1
 -----------

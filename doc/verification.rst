@@ -854,12 +854,18 @@ passes.
 Release 1.2
 -----------
 
-Release 1.2 rests on run ``signoff_release_1_2``: one ``make signoff`` from a
-clean clone of commit 5fc7386, with the locked limits beside it, in which every
-step passed, and ``make handoff`` after it in the same clone. The testbench is
-the locked one, and ``lock`` passed at every level. An earlier clean run of
-commit 7d1313c was stopped after its slice runs, when the ECO slice failed
-``frozen`` on a stale except list.
+Release 1.2 rests on run ``signoff_release_1_2_rc2``: one ``make signoff``
+from a clean clone of commit 43f379d, with the locked limits beside it, and
+``make handoff`` after it in the same clone. The testbench is the locked one,
+and ``lock`` passed at every level. Every step passed but the sign-off of the
+top around the ECO slice, which failed ``frozen`` placement on 15 cells that
+its ECO rounds had resized and the legalizer had moved. Commit 7918da6 lists
+them under the frozen table's except, written by ``eco/top_except_list.py``,
+and that run alone was repeated in the same clone, on the same layouts, before
+``make handoff`` ran again. The first candidate (commit 5fc7386, run
+``signoff_release_1_2``) passed every step; an earlier clean run of commit
+7d1313c was stopped after its slice runs, when the ECO slice failed ``frozen``
+on a stale except list.
 
 Checks that release 1.2 adds or changes, each seen to fail once:
 
@@ -870,16 +876,24 @@ Checks that release 1.2 adds or changes, each seen to fail once:
   slices' leaf buffers were swapped at the tree stage (run
   ``top_clock_outer_slices``);
 * the top's clock-tree check failed on the release's first full layout (30.1
-  and 39.7 ps, and the outer slices 22 to 28 ps after the top's registers);
+  and 39.7 ps, and the outer slices 22 to 28 ps after the top's registers),
+  and on a top built on a slice with a faster tree (38.5 and 37.3 ps, run
+  ``slice_clock_slew``);
+* flat timing failed hold at SS (-4.1 ps) on that slice, before the stream
+  inputs' registers were repaired with the hierarchy's offset limit (run
+  ``top_closure_1_2``);
 * the ECO sign-off's ``frozen`` table failed on the except list of release
-  1.1, which ``eco/except_list.py`` then wrote anew;
+  1.1, which ``eco/except_list.py`` then wrote anew, and the top around the
+  ECO slice's on the cells that its ECO rounds moved, which
+  ``eco/top_except_list.py`` lists;
 * the scan reorder stops when a chain does not reach its ``scan_out`` port
   through buffers and inverter pairs; it stopped so on the first trial, which
   followed buffers alone.
 
 The top's ECO stage takes a round back when it changes no cell; it did so in
-both rounds of the top around the ECO slice. Its second balance of the clock
-tree has still not been seen to act.
+the second round of the top around the ECO slice. Its second balance of the
+clock tree has still not been seen to act. The flavour swap is a flow step
+and not a check: its effect is read from the sign-off's slack and flat timing.
 
 What was not run for release 1.2: a DRC or LVS of the hand-off files
 themselves, the four-state reset simulation (the RTL is unchanged), and the
@@ -895,10 +909,11 @@ whole CI run takes about 8 GB: a CI run of commit ad26b57 stopped in the top's
 GDS merge when the machine's disk was full (errno 28), and passed on the same
 machine once space was freed (09:12 to 09:40 on 2026-12-25).
 
-For release 1.2, on a clean clone of commit 04367b1 (the flow of 5fc7386)
-with an empty build folder and an empty HOME, every one of the 27 steps passed
-in 24 minutes (19:03 to 19:27 on 2026-12-25), beside a layout trial of the
-slice and its power run.
+For release 1.2, on a clean clone of commit 43f379d with an empty build
+folder and an empty HOME, every one of the 27 steps passed in 28 minutes
+(22:25 to 22:53 on 2026-12-25), beside the layouts and slice runs of
+``signoff_release_1_2_rc2``. On the first candidate's flow (commit 04367b1)
+the same steps passed in 24 minutes.
 
 For release 1.1, on a clean clone of commit a87e642 (the flow of 5e1f042)
 with an empty build folder and an empty HOME, every one of its 27 steps passed

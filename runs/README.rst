@@ -515,6 +515,15 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router
      - 94,253
      - 105,389
+   * - `signoff_release_1_2_rc2 <signoff_release_1_2_rc2.rst>`_, top (release 1.2)
+     - sign-off, both modes, clean clone
+     - 22.9
+     - 0
+     - 3.8
+     -
+     - 0 router; 98 deck markers inside the slices' register files
+     - 15,123 (cells)
+     - 105,389
 
 Records that decided something without a layout of their own:
 

@@ -471,22 +471,23 @@ run ``handoff_timing_gap``; hold reads +3.2 ps against the sign-off's
 Release 1.2
 -----------
 
-``make handoff`` ran in the clean clone of run ``signoff_release_1_2`` at
-commit 5fc7386, after both top sign-off runs (18:58 to 19:01 on 2026-12-25).
-No layout stage was rebuilt. It wrote 44 views and every read-back passed
-(the spoiled copies failed, as they must). The manifest names commit
-5fc73869a917, with ``runs/signoff.csv`` changed in the working tree by the
-sign-off runs' ``--record``, and lists no input changed since any level's
-sign-off run.
+``make handoff`` ran in the clean clone of run ``signoff_release_1_2_rc2``
+twice: at commit 43f379d after both top sign-off runs (23:57 to 00:01 on
+2026-12-25 and 26), and again at commit 7918da6 after the run of the top
+around the ECO slice had been repeated with its except list (00:35 to 00:41).
+No layout stage was rebuilt. Each time every read-back passed and the spoiled
+copies failed, as they must. The second wrote 45 views, the first 44 (the one more view was not looked into);
+its manifest names commit 7918da610275, with ``runs/signoff.csv`` changed in
+the working tree by the sign-off runs' ``--record``.
 
 .. code-block:: text
 
-   ABSTRACT PASS: cgd_slice 105.84 x 165.24 um, 673 signal pins on M4 in the band (55.08 to 110.16 um), M6 open from 53.80 to 111.44 um but for 3 supply pairs at 63.240-63.912, 82.140-82.812, 101.040-101.712, with 670 obstruction and 46 supply shapes in all
-   READBACK TIMING func: setup 10.4 ps at SS, hold 5.7 ps at FF
-   READBACK TIMING shift: setup 3321.2 ps at SS, hold 5.7 ps at FF
-   MANIFEST build/handoff/manifest.rst: 44 views, 72 figures, 10 read-back logs, commit 5fc73869a917 (dirty)
+   READBACK TIMING func: setup 15.1 ps at SS, hold 6.4 ps at FF
+   READBACK TIMING shift: setup 3608.4 ps at SS, hold 6.4 ps at FF
+   MANIFEST build/handoff/manifest.rst: 45 views, 72 figures, 10 read-back logs, commit 7918da610275 (dirty)
 
-The top timed from the views reads +10.4 ps of setup at SS in ``func`` (the
-same around the ECO slice), against the sign-off's +15.3 ps, the same gap of
-4.9 ps as in release 1.1 (run ``handoff_timing_gap``); hold reads +5.7 ps
-against the sign-off's +3.1 ps.
+The top timed from the views reads +15.1 ps of setup at SS in ``func`` (the
+same around the ECO slice), against the sign-off's +22.9 ps, a gap of 7.8 ps
+against release 1.1's 4.9 ps, for the causes of run ``handoff_timing_gap``;
+hold reads +6.4 ps against the sign-off's +3.8 ps. The first candidate
+(commit 5fc7386, run ``signoff_release_1_2``) read +10.4 ps against +15.3 ps.
