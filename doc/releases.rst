@@ -5,15 +5,17 @@ A release of Morpeth-CGD is one commit of the design, with one ``make signoff``
 on a clean clone of that commit behind its figures. Every release stays
 buildable: ``make signoff`` on a checkout of its commit rebuilds every level,
 the ECO included, and signs each off again. Release 1.0 is rebuilt from commit
-552d8ae, release 1.1 from commit 5e1f042 and release 1.2 from commit 43f379d.
+552d8ae, release 1.1 from commit 5e1f042 and release 1.2 from commit 7918da6.
 
 Release 1.2
 -----------
 
-Release 1.2 is commit 43f379d. Its sign-off figures come from run
+Release 1.2 is commit 7918da6. Its sign-off figures come from run
 ``signoff_release_1_2_rc2``: one ``make signoff`` on a clean clone of commit
-43f379d, with the locked limits beside it. The same clone wrote the hand-off
-views (``make handoff``). The RTL, the testbench, the outlines, pins, macro
+43f379d, with the locked limits beside it, after which the clone was brought to
+7918da6, which adds only the except list of the top around the ECO slice's
+frozen table, and that run was repeated on the same layouts. The same clone
+wrote the hand-off views (``make handoff``). The RTL, the testbench, the outlines, pins, macro
 places, power grids, the M6 band, the clocks and the sign-off constraints are
 those of release 1.1.
 
