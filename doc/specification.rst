@@ -2216,8 +2216,12 @@ stage:
   the router keeps clear of the old and the new abstract, and the top's nets
   within 0.2 um of a new shape in any of the four copies are routed again.
 * The top's ECO rounds then repair timing on the ECO slice's timing views,
-  with every cell in place held, and the final stage writes the layout with
-  the ECO slice's GDS merged in. The clock tree is not balanced again there,
+  with every unchanged cell in place held, and the final stage writes the
+  layout with the ECO slice's GDS merged in. The cells that a round resizes
+  may move when they are legalized: in release 1.2 the rounds resized 13
+  cells to close a -16.7 ps path that the relink left, and those and two
+  neighbours moved by a few sites. The frozen table lists them
+  (``eco/top_except_list.py``). The clock tree is not balanced again there,
   since the frozen table holds it to the frozen top's. In release 1.2 the
   balance on the ECO views changed three leaf buffers, which that table would
   have failed.
@@ -2228,4 +2232,5 @@ stage:
 
 The top around the ECO slice has its own sign-off configuration, with the
 patched RTL and benches, the ECO slice's views and a frozen table that holds
-the top's outline, pins, logic, clock tree and placement to the frozen top.
+the top's outline, pins, logic, clock tree and placement to the frozen top,
+but for the cells that its except list names.
