@@ -392,5 +392,8 @@ scripts, before the release's sign-off.
        reason.
      - minor
      - It runs there too; the frozen table allows sizes. Its five paths
-       under 20 ps had no cell left to change.
-     - sign-off ``frozen`` of ``cgd_top_eco``
+       under 20 ps had no cell left to change. The table failed instead on
+       15 cells that the ECO rounds had resized and the legalizer moved,
+       which its except list now names.
+     - sign-off ``frozen`` of ``cgd_top_eco`` (run
+       ``signoff_release_1_2_rc2``)
