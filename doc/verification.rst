@@ -912,7 +912,9 @@ machine once space was freed (09:12 to 09:40 on 2026-12-25).
 For release 1.2, on a clean clone of commit 43f379d with an empty build
 folder and an empty HOME, every one of the 27 steps passed in 28 minutes
 (22:25 to 22:53 on 2026-12-25), beside the layouts and slice runs of
-``signoff_release_1_2_rc2``. On the first candidate's flow (commit 04367b1)
+``signoff_release_1_2_rc2``, and on a clean clone of commit 5acde13, which
+adds the ECO top's except list and documents, in 25 minutes (00:42 to 01:08
+on 2026-12-26) with nothing else running. On the first candidate's flow (commit 04367b1)
 the same steps passed in 24 minutes.
 
 For release 1.1, on a clean clone of commit a87e642 (the flow of 5e1f042)
