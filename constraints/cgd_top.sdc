@@ -25,7 +25,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
 
 # PORT ELECTRICAL
-set stream_inputs [get_ports {chan_tdata* chan_tvalid chan_tlast chan_tuser rx_tdata* rx_tvalid rx_tlast rx_tuser eq_tready}]
+set stream_inputs [get_ports {chan_tdata* chan_tvalid chan_tlast chan_tuser* rx_tdata* rx_tvalid rx_tlast rx_tuser* eq_tready}]
 set stream_outputs [get_ports {eq_tdata* eq_tvalid eq_tlast eq_tuser chan_tready rx_tready}]
 set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
 set apb_outputs [get_ports {prdata* pready pslverr}]

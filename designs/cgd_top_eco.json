@@ -79,7 +79,12 @@
       "+test=both_resets",
       "+test=xfer_reset",
       "+test=strong",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=frame_ahead",
+      "+test=frame_race",
+      "+test=frame_race_early",
+      "+test=frame_sweep",
+      "+test=frame_rx_ahead"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,14 @@ module cgd_chan_in (
   input  logic [63:0]  chan_tdata,
   input  logic         chan_tvalid,
   output logic         chan_tready,
-  input  logic         chan_tuser,
+  input  logic [5:0]   chan_tuser,         // [0] first beat of a frame, [5:1] frame number
+
+  // frame pairing after a core reset
+  output logic [4:0]   mark_number,        // frame number of the beat in the port register
+  input  logic         mark_older,         // that frame is older than the receive stream's held one
+  output logic         frame_synced,       // PRB 0 has been taken
+  output logic [4:0]   frame_number,       // frame number of PRB 0
+  input  logic         frame_restart,      // the receive stream holds a newer frame: start again
 
   // rows to the downlink
   output logic         row_valid,
@@ -28,7 +35,7 @@ module cgd_chan_in (
   logic        port_gclk;
   logic        in_valid;
   logic [63:0] in_data;
-  logic        in_user;
+  logic [5:0]  in_user;
 
   assign port_accept = chan_tvalid & chan_tready;
 
@@ -53,7 +60,12 @@ module cgd_chan_in (
   end
 
   // FRAMING AND POSITION
-  // After a core reset, beats are dropped until the first one marked with tuser.
+  // After a core reset, beats are dropped until the first one marked with tuser
+  // whose frame is not older than the frame that the receive stream holds. Until
+  // the receive stream takes its first beat, a restart clears the stream and the
+  // ring as the core reset does, except for the port register, and the stream
+  // hunts again.
+  logic       clear;
   logic       synced;
   logic       beat_take;
   logic [1:0] beat;                        // beat of the row, 0 to 2
@@ -62,11 +74,18 @@ module cgd_chan_in (
   logic       prb_end;
   logic       at_last_next;                // the next beat is the last of its PRB
 
-  assign beat_take = in_valid & (synced | in_user);
+  assign clear = reset_active | frame_restart;
+  assign beat_take = in_valid & (synced | (in_user[0] & ~mark_older));
+  assign mark_number = in_user[5:1];
+  assign frame_synced = synced;
+
+  always_ff @(posedge clk)
+    if (beat_take && !synced)
+      frame_number <= in_user[5:1];
   assign prb_end = beat_take & (beat == 2'd2) & (row == 6'd63);
 
   always_ff @(posedge clk) begin
-    if (reset_active) begin
+    if (clear) begin
       synced <= 1'b0;
       beat <= 2'd0;
       row <= 6'd0;
@@ -101,7 +120,7 @@ module cgd_chan_in (
   assign taken_next = taken_after + {3'd0, acquire};
 
   always_ff @(posedge clk) begin
-    if (reset_active) begin
+    if (clear) begin
       slot_held <= 1'b0;
       taken <= 4'd0;
     end else begin
@@ -163,7 +182,7 @@ module cgd_chan_in (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_active) begin
+    if (clear) begin
       row_valid <= 1'b0;
       prb_resident <= 1'b0;
     end else begin
@@ -186,7 +205,7 @@ module cgd_chan_in (
   assign in_range = ~(chan_tready & at_last_next);
 
   always_ff @(posedge clk) begin
-    if (reset_active)
+    if (clear)
       chan_tready <= 1'b0;
     else
       chan_tready <= slot_held_next & in_range & ~row_valid_next;

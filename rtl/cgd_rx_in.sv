@@ -8,7 +8,13 @@ module cgd_rx_in (
   input  logic [63:0]  rx_tdata,
   input  logic         rx_tvalid,
   output logic         rx_tready,
-  input  logic         rx_tuser,
+  input  logic [5:0]   rx_tuser,           // [0] first beat of a frame, [5:1] frame number
+
+  // frame pairing after a core reset
+  output logic         frame_armed,        // a marked beat is held in the port register
+  output logic [4:0]   frame_number,       // its frame number
+  input  logic         frame_go,           // the channel stream has taken the same frame: take it
+  input  logic         frame_drop,         // the channel stream has taken a newer frame: drop it
 
   // y-buffer writes
   output logic [1:0]   ybuf_wr_en,         // one per macro
@@ -28,7 +34,7 @@ module cgd_rx_in (
   logic        port_gclk;
   logic        in_valid;
   logic [63:0] in_data;
-  logic        in_user;
+  logic [5:0]  in_user;
 
   assign port_accept = rx_tvalid & rx_tready;
 
@@ -53,26 +59,42 @@ module cgd_rx_in (
   end
 
   // FRAMING
-  // After a core reset, beats are dropped until the first one marked with tuser.
+  // After a core reset the stream hunts. It accepts one beat in two cycles and
+  // drops each unmarked one. A marked beat is held in the port register, with the
+  // ready line low, until the channel stream has taken its PRB 0. With the same
+  // frame number the held beat is taken (frame_go); with a newer one it is
+  // dropped and the hunt goes on (frame_drop); with an older one the channel
+  // stream starts again while the beat stays held.
   logic       synced;
+  logic       synced_next;
+  logic       armed;
+  logic       mark_lands;                  // a marked beat arrives while hunting
   logic       beat_take;
   logic       beat_first;
   logic [4:0] beat;                        // beat of the subcarrier, 0 to 31
   logic [5:0] wr_subcarrier;               // subcarriers whose beats have all arrived
   logic [5:0] wr_subcarrier_next;
 
-  assign beat_take = in_valid & (synced | in_user);
+  assign mark_lands = in_valid & ~synced & in_user[0];
+  assign synced_next = synced | (armed & frame_go);
+  assign beat_take = (in_valid & synced) | (armed & frame_go);
   assign beat_first = beat_take & (beat == 5'd0);
   assign wr_subcarrier_next = (beat_take && beat == 5'd31) ? wr_subcarrier + 6'd1 : wr_subcarrier;
+  assign frame_armed = armed;
+  assign frame_number = in_user[5:1];
 
   always_ff @(posedge clk) begin
     if (reset_active) begin
       synced <= 1'b0;
+      armed <= 1'b0;
       beat <= 5'd0;
       wr_subcarrier <= 6'd0;
     end else begin
-      if (beat_take)
-        synced <= 1'b1;
+      synced <= synced_next;
+      if (mark_lands)
+        armed <= 1'b1;
+      else if (frame_go | frame_drop)
+        armed <= 1'b0;
       if (beat_take)
         beat <= beat + 5'd1;
       wr_subcarrier <= wr_subcarrier_next;
@@ -85,7 +107,7 @@ module cgd_rx_in (
 
   always_comb begin
     frame_next = ybuf_frame;
-    frame_next[wr_subcarrier[4:0]] = in_user;
+    frame_next[wr_subcarrier[4:0]] = in_user[0];
   end
 
   cgd_clock_gate u_frame_gate (
@@ -174,6 +196,12 @@ module cgd_rx_in (
   assign occupied = wr_subcarrier - released;
   assign room = (occupied < 6'd31) | ((occupied == 6'd31) & (beat < 5'd30));
 
+  // While hunting, a beat is accepted only when the port register is empty and
+  // nothing is held.
+  logic hunt_ready;
+
+  assign hunt_ready = ~port_accept & ~mark_lands & ~(armed & ~frame_drop);
+
   always_ff @(posedge clk) begin
     if (reset_active) begin
       released <= 6'd0;
@@ -181,12 +209,17 @@ module cgd_rx_in (
     end else begin
       if (ybuf_release)
         released <= released + 6'd1;
-      rx_tready <= room & ~ybuf_read_next;
+      if (synced_next)
+        rx_tready <= room & ~ybuf_read_next;
+      else
+        rx_tready <= hunt_ready;
     end
   end
 
   // CHECKS
   word_never_waits_twice: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
     !(word_load && wr_valid && !wr_done));
+  held_beat_stays: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
+    !(armed && port_accept));
 
 endmodule

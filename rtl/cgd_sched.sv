@@ -24,6 +24,7 @@ module cgd_sched
   input  logic         prb_resident,
   input  logic [3:0]   prb_resident_tag,
   output logic         prb_free,
+  input  logic         prb_clear,          // the channel stream starts again; nothing is admitted yet
 
   // state slots
   input  logic         slot_free,
@@ -268,7 +269,7 @@ module cgd_sched
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 8; slot++) begin
-      if (reset_active)
+      if (reset_active || prb_clear)
         resident[slot] <= 1'b0;
       else if (prb_resident && prb_resident_tag[2:0] == 3'(slot))
         resident[slot] <= 1'b1;
@@ -295,6 +296,8 @@ module cgd_sched
     resident_tag <= tag_next;
 
   // CHECKS
+  clear_before_admission: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
+    !(prb_clear && (adm_valid || release_pending || prb_seq != 4'd0)));
   one_release_at_a_time: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
     !(adm_valid && prb_last && release_pending));
   slot_free_only_when_used: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)

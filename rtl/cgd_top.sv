@@ -10,14 +10,14 @@ module cgd_top (
   input  logic         chan_tvalid,
   output logic         chan_tready,
   input  logic         chan_tlast,         // framing is counted, so tlast is not used
-  input  logic         chan_tuser,
+  input  logic [5:0]   chan_tuser,         // [0] first beat of a frame, [5:1] frame number
 
   // receive stream
   input  logic [63:0]  rx_tdata,
   input  logic         rx_tvalid,
   output logic         rx_tready,
   input  logic         rx_tlast,           // framing is counted, so tlast is not used
-  input  logic         rx_tuser,
+  input  logic [5:0]   rx_tuser,           // [0] first beat of a frame, [5:1] frame number
 
   // output stream
   output logic [63:0]  eq_tdata,
@@ -86,6 +86,36 @@ module cgd_top (
     .sigma_d(sigma_d)
   );
 
+  // FRAME PAIRING
+  // After a core reset the channel stream takes its first marked beat and may
+  // fill the ring. The receive stream holds its first marked beat until the frame
+  // numbers, modulo 32, can be compared with the channel's PRB 0: equal, it takes
+  // the beat; the channel's newer, it drops it and hunts on; the channel's older,
+  // the channel stream starts again and takes no mark older than the held one.
+  // The channel sender leads by at most nine frames (eight ring slots and a mark
+  // that moves while the reset is synchronized) and the receive sender by at
+  // most four (32 y-buffer slots), inside half the range of the number.
+  logic       rx_armed;
+  logic [4:0] rx_frame;
+  logic [4:0] chan_mark;
+  logic       chan_synced;
+  logic [4:0] chan_frame;
+  logic [4:0] mark_lead;                   // channel mark less the held receive frame
+  logic [4:0] frame_lead;                  // channel PRB 0 less the held receive frame
+  logic       chan_mark_older;
+  logic       frame_decide;
+  logic       frame_go;
+  logic       rx_frame_drop;
+  logic       chan_restart;
+
+  assign mark_lead = chan_mark - rx_frame;
+  assign frame_lead = chan_frame - rx_frame;
+  assign chan_mark_older = rx_armed & mark_lead[4];
+  assign frame_decide = rx_armed & chan_synced;
+  assign frame_go = frame_decide & (frame_lead == 5'd0);
+  assign rx_frame_drop = frame_decide & ~frame_lead[4] & (frame_lead != 5'd0);
+  assign chan_restart = frame_decide & frame_lead[4];
+
   // CHANNEL STREAM
   logic         row_valid;
   logic [1:0]   row_slice;
@@ -104,6 +134,11 @@ module cgd_top (
     .chan_tvalid(chan_tvalid),
     .chan_tready(chan_tready),
     .chan_tuser(chan_tuser),
+    .mark_number(chan_mark),
+    .mark_older(chan_mark_older),
+    .frame_synced(chan_synced),
+    .frame_number(chan_frame),
+    .frame_restart(chan_restart),
     .row_valid(row_valid),
     .row_slice(row_slice),
     .row_addr(row_addr),
@@ -134,6 +169,10 @@ module cgd_top (
     .rx_tvalid(rx_tvalid),
     .rx_tready(rx_tready),
     .rx_tuser(rx_tuser),
+    .frame_armed(rx_armed),
+    .frame_number(rx_frame),
+    .frame_go(frame_go),
+    .frame_drop(rx_frame_drop),
     .ybuf_wr_en(ybuf_wr_en),
     .ybuf_wr_addr(ybuf_wr_addr),
     .ybuf_wr_data(ybuf_wr_data),
@@ -196,6 +235,7 @@ module cgd_top (
     .prb_resident(prb_resident),
     .prb_resident_tag(prb_resident_tag),
     .prb_free(prb_free),
+    .prb_clear(chan_restart),
     .slot_free(slot_free),
     .slot_frame(slot_frame),
     .adm_valid(adm_valid),
