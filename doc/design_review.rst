@@ -97,8 +97,9 @@ where that run has not been made yet, the column says so.
      - With ``scan_en`` held at 1 every ICG passes no edge in the timer, so a
        flat shift run reports clean without timing the scan paths.
      - serious
-     - The flow's constraints leave ``scan_en`` free; the flat timing script
-       fails on any unclocked register.
+     - The flow's constraints and the sign-off's ``shift`` mode at both
+       levels leave ``scan_en`` free; the flat timing script fails on any
+       unclocked register.
      - flat timing in ``func`` and ``shift`` at SS and FF, with no unclocked
        register (run ``top_tree_and_grid``)
    * - R12

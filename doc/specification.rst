@@ -952,8 +952,9 @@ Clocks, resets and modes
      - 10 ns
      - 10 ns
 
-``clk`` and ``pclk`` are asynchronous to each other. In ``shift`` mode
-``scan_en`` is 1 and both clocks run at 10 ns.
+``clk`` and ``pclk`` are asynchronous to each other. In ``shift`` mode both
+clocks run at 10 ns and ``scan_en`` is left free, so that the scan links and
+the functional paths are both timed at that period.
 
 Each reset pin is asynchronous and goes through ``cgd_reset_sync``, two flops
 in its own domain, whose output resets every other flop of the domain
@@ -1020,9 +1021,10 @@ Chains are kept to one clock domain, so no lockup latch is needed.
 
 Clock gates are the kit's ICG cells behind ``cgd_clock_gate``, with the test
 enable on ``scan_en``. Every register bank with an enable is gated. An ICG
-whose test enable is held at 1 passes no edge in the static timer, so the
-flow's constraints leave ``scan_en`` free, and the sign-off modes hold it by
-case analysis.
+whose test enable is held at 1 by case analysis passes no edge in the static
+timer, and every register behind it goes untimed. The flow's constraints and
+the ``shift`` mode therefore leave ``scan_en`` free; only ``func`` holds it at
+0.
 
 Timing budgets
 --------------
