@@ -406,31 +406,35 @@ Resets
 
 Each reset pin is asynchronous and active low. It passes through
 ``cgd_reset_sync``, two flops in its own domain, whose output resets every
-other flop of that domain synchronously. The minimum low time of each is
-4 ``pclk`` cycles, 40 ns ("Morpeth-CGD interface", section "Resets").
+other flop of that domain synchronously. The minimum low time of each is the
+larger of 4 ``pclk`` and 4 ``clk`` cycles, 40 ns with ``clk`` at 10 ns or
+faster ("Morpeth-CGD interface", section "Resets").
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
 * It clears the core: the streams, buffers, PRB ring, state slots, work in
-  flight and the core's copy of the settings.
-* The 40 ns come from the settings crossing. The core's reset state must
-  reach the APB side through a two-flop synchronizer, and 4 ``pclk`` cycles
-  give it at least three edges to sample, after which the APB side sends the
-  settings word again (specification, section "Reset length check").
-* ``chan_tready``, ``rx_tready`` and ``eq_tvalid`` are 0 during the reset and
-  for two ``clk`` cycles after ``rst_n`` rises. The registers keep their
-  values, and ``STATUS[1]`` reads 1 and ``STATUS[2]`` 0 during the reset.
-* No subcarrier is admitted until the core holds the settings again. Each
-  input stream then discards beats up to the next one with ``tuser`` = 1, so
-  the senders may be anywhere in a PRB when the reset comes.
+  flight, the core's copy of the settings and the counts behind ``MEASURE``.
+* The pclk term of the low time lets the APB side see every core reset and
+  send the settings word again, and the clk term gives the core's
+  synchronizer three edges with the pin low (specification, section "Reset
+  length check").
+* ``chan_tready``, ``rx_tready`` and ``eq_tvalid`` are 0 only from the fourth
+  ``clk`` edge after ``rst_n`` falls, so ``rst_n`` cannot serve as the
+  ARESETn of the output stream's receiver ("Morpeth-CGD interface", section
+  "Resets"). ``SIGMA2_A`` and ``SIGMA2_D`` keep their values, and
+  ``STATUS[1]`` reads 1 and ``STATUS[2]`` 0 during the reset.
+* No subcarrier is admitted until the core holds the settings again. The two
+  input streams then pair again on the frame numbers in ``tuser`` (interface,
+  section "Frames"), so the senders may simply go on from wherever they were
+  when the reset came.
 
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
 
 * It clears the registers to their reset values and the settings handshake.
-  ``pready`` is 0 during the reset and for the two synchronizer cycles after
-  ``presetn`` rises, and an access offered then waits.
+  ``pready`` is 0 during the reset, as the interface's section "Registers"
+  gives it, and an access offered then waits.
 * The core keeps running on the settings it holds and ignores the request
   line. Once the APB side leaves reset it sends the register values, which are
   now 0, so the core ends with S_A = S_D = 0 and every SINR reads 4095 (run
@@ -438,11 +442,11 @@ other flop of that domain synchronously. The minimum low time of each is
   chip's software must write ``SIGMA2_A`` and ``SIGMA2_D`` again after every
   APB reset.
 
-At power-up both resets must be applied, each for at least 40 ns with both
-clocks running, as every run of the top's testbench starts. The four-state
-run starts from unknown inputs and finds no unknown on the stream and APB
-control outputs after resets of exactly 40 ns ("Morpeth-CGD verification",
-section "Four-state reset simulation").
+At power-up both resets must be applied, each for at least its minimum low
+time with both clocks running, as every run of the top's testbench starts.
+The four-state run starts from unknown inputs and finds no unknown on the
+stream and APB control outputs after resets of exactly 40 ns ("Morpeth-CGD
+verification", section "Four-state reset simulation").
 
 The slices' ``rst_n`` is not a pin of the block. The slices take the top's
 synchronized core reset, registered once more at their boundary, and a reset
@@ -459,16 +463,22 @@ symbols with their SINR. Beat formats and the rules for ``tready`` are in
 "Morpeth-CGD interface", sections "Channel stream", "Receive stream" and
 "Output stream". The frame markers (section "Frames") are:
 
-* ``chan_tuser`` on the first beat of the first PRB of a frame, and
-  ``rx_tuser`` on the first beat of that PRB's first subcarrier. Both senders
-  must mark the same PRB.
+* ``chan_tuser[0]`` on the first beat of the first PRB of a frame, and
+  ``rx_tuser[0]`` on the first beat of that PRB's first subcarrier. Both
+  senders must mark the same PRB.
+* ``chan_tuser[5:1]`` and ``rx_tuser[5:1]`` on every beat, with the frame
+  number modulo 32, the same on both streams for the same frame.
 * ``eq_tuser`` on layer 0 of the first subcarrier of a frame, and
   ``eq_tlast`` on layer 7 of every subcarrier.
 * ``chan_tlast`` and ``rx_tlast`` are not read, because the block counts beats
   itself. The sign-off configuration lists them as unread inputs.
 
-The marks change the framing only after a core reset. Outside that they are
-passed through to the output.
+The marks and numbers change the framing only in the pairing after a core
+reset. Outside that the receive stream's marks are passed through to the
+output.
+
+The receive sender must be able to send beats on consecutive cycles to keep
+one subcarrier every 64 cycles (interface, section "Receive stream").
 
 The port budgets are those of the specification's section "Timing budgets"
 (284 ps in and 319 ps out for the streams, 3.0 ns for APB). They assume the

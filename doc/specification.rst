@@ -591,10 +591,15 @@ power.
 The fixed-point error is far below the error of stopping after three
 iterations, which alone sets the distance to the exact MMSE solution.
 
-A layer strong enough to wrap the frozen norm is at least 12 dB above unit
-power, and its b then exceeds the 16 bits of r0 as well. In the strong-layer
-vectors (``top_strong``) x3 is only about 6 dB from float CG with either norm
-accumulator, so that case checks bit-exactness and not quality.
+A layer wraps a slice's frozen norm when it is at least 12 dB above unit
+power on that slice's 16 antennas. If it is that strong on all four antenna
+groups, its b, about 2^16 times its symbol, also reaches the 16-bit range of
+r0. In the strong-layer vectors (``top_strong``), whose layer 5 has six times
+the amplitude on every antenna, x3 is then only about 6 dB from float CG with
+either norm accumulator, so those vectors check bit-exactness and not
+quality. A layer strong on one group alone wraps that slice's norm while its
+b, summed over all 64 antennas, can stay within 16 bits. There the saturating
+norm of the ECO is what keeps the quality of x3.
 
 Slice interface and commands
 ----------------------------
@@ -985,11 +990,12 @@ reset state.
 * After its own reset the core holds no valid settings and admits nothing
   until the first word arrives.
 
-The minimum low time of ``rst_n`` is 4 pclk cycles, so that the APB side's
-two-flop synchronizer sees every core reset and sends the word again. The same
-length applies to ``presetn``, so that the core sees every APB reset. Both are
-far longer than the core's pipelines, which a reset clears in one cycle
-because every valid bit resets synchronously.
+The minimum low time of ``rst_n`` is the larger of 4 pclk and 4 clk cycles,
+so that the APB side's two-flop synchronizer sees every core reset and sends
+the word again, and the core's own synchronizer samples the pin low on at
+least three edges. The same length applies to ``presetn``, so that the core
+sees every APB reset. Both are far longer than the core's pipelines, which a
+reset clears in one cycle because every valid bit resets synchronously.
 
 Status words such as ``STATUS[1:2]`` reach the APB side through two-flop
 synchronizers; each is a single bit.
@@ -1882,6 +1888,13 @@ therefore asks for room for two beats at the end of a PRB or subcarrier.
   waits in the write register. At most one does, because ``rx_tready`` is low
   in the eight read cycles. A subcarrier counts as present once its last word
   is in the macro, and the frame flag of its first beat is kept per slot.
+* After a core reset the two inputs pair their first frame as the
+  interface's section "Frames" describes. ``cgd_top`` compares the frame
+  number of the channel stream's PRB 0 with that of the receive stream's held
+  beat by the sign of their 5-bit difference. A restart of the channel stream
+  clears ``cgd_chan_in`` as the core reset does, but for its port register,
+  and clears the scheduler's resident flags. Nothing has been admitted then,
+  which the scheduler asserts in simulation.
 * ``cgd_eq_out`` reads x and the diagonal word of the oldest finished slot,
   keeps the eight SINR fields and sends eight beats. The output register
   reloads in the cycle in which its beat is taken, so ``eq_tready`` reaches
@@ -1934,6 +1947,13 @@ reset pin to within one cycle, because both edges pass the same two flops.
   The APB side then sends the word again when the core leaves reset.
 * ``presetn`` low for 4 pclk cycles gives 40 ns of APB reset state, or 56 clk
   cycles, which the core sees for certain.
+* The clk term matters only with ``clk`` slower than 10 ns. Low for 4 clk
+  cycles, either pin is sampled low on at least three edges of its
+  synchronizer whatever its phase, and the state it gives lasts at least
+  three cycles of the slower clock, so the other domain sees it. With three
+  low samples at the core, the stream ready lines are also 0 at every clk
+  edge from the fourth after ``rst_n`` falls through the third after it
+  rises.
 * A core reset of that length cannot start and end inside one measurement
   answer. The APB side copies the hold register within about three pclk
   cycles of an answer, and the next load needs a new request or a core reset
