@@ -76,3 +76,9 @@ proc keep_layout_trial {} {
 proc undo_layout_trial {} {
   end_trial -undo
 }
+
+# SETUP REPAIR WITHOUT THRESHOLD SWAPS
+# Cells keep their threshold voltage; sizing, buffering and logic changes remain.
+proc repair_setup_keeping_thresholds {args} {
+  repair_timing {*}$args -skip_vt_swap
+}
