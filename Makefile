@@ -372,7 +372,7 @@ $(TOP_ECO)/slice_changes.tcl: $(TOP_ECO)/slice_changes.sig
 	  --new-lef $(ECO)/cgd_slice.lef --block cgd_slice --out $@
 
 $(eval $(call top_stage,10_relink,top/relink,$(TOP)/10_eco.odb $(TOP_ECO)/slice_changes.tcl,IN_DB=$(TOP)/10_eco.odb CHANGES=$(TOP_ECO)/slice_changes.tcl,$(TOP_ECO),$(ECO)))
-$(eval $(call top_stage,10_eco,top/eco,$(TOP_ECO)/10_relink.odb flow/top/clock_balance.tcl flow/top/flavour_swap.tcl flow/hold_report.tcl,IN_DB=$(TOP_ECO)/10_relink.odb TREE_FROZEN=1,$(TOP_ECO),$(ECO)))
+$(eval $(call top_stage,10_eco,top/eco,$(TOP_ECO)/10_relink.odb flow/top/clock_balance.tcl flow/clock_model.tcl flow/top/flavour_swap.tcl flow/hold_report.tcl,IN_DB=$(TOP_ECO)/10_relink.odb TREE_FROZEN=1,$(TOP_ECO),$(ECO)))
 $(eval $(call top_stage,11_final,top/final,$(TOP_ECO)/10_eco.odb flow/top/constraint_gaps.tcl,IN_DB=$(TOP_ECO)/10_eco.odb,$(TOP_ECO),$(ECO)))
 $(eval $(call top_gds,$(TOP_ECO),$(ECO)))
 

@@ -331,6 +331,20 @@ the top's tree step for the outer slices is set for the slice's present
 insertion delay (run ``slice_clock_slew``). The slice keeps its tree, and its
 power stays above release 1.1's.
 
+Top layout with frame pairing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame pairing adds about 200 cells to the top's synthesis (91,080 against
+90,881), and the top is laid out again from synthesis; the slices are
+unchanged. On the new netlist the placement's setup repair, which works on
+ideal clocks, no longer stopped short of the margin as before (-43.9 ps) but
+went on to +41.6 ps, and moved 42,497 cells to SLVT for it. The tree stage's
+repair then had to work from a different start, and the top came out with
+107,176 cells, over its share of 106,000 (run ``top_frame_pairing``). The
+placement's repair now sizes, buffers and rebuilds logic but swaps no
+threshold voltage; the tree stage and the ECO stage still do. The top then
+places 105,246 cells, 33.7% of them SLVT.
+
 Number formats
 --------------
 
@@ -1134,15 +1148,23 @@ The builder balances the branches behind the clock gates only coarsely: on the
 routed top, registers behind one gate still lay up to 30 ps apart, and the
 latest and earliest leaves of the whole tree stood behind six gates (run
 ``top_clock_skew_7``). The top's ECO stage therefore balances the routed tree
-once more, leaf by leaf, before its repair rounds: a leaf buffer whose
-registers are late at either corner gets the faster threshold flavour of the
-same cell, which has the same outline and pins, so that no wire moves; where
-the leaf is already fast, the buffer that drives it, if every leaf behind that
-buffer is later than the mean at both corners. No branch is made slower. The
-balance aims 2 ps inside the limit, as the slices' clock pins are left out of
-it, and the repair rounds behind it mend the hold that the earlier launches
-take. It changed 52 buffers and brought the top from 36.5 to 28.8 ps at SS and
-from 30.7 to 27.6 ps at FF (run ``top_clock_skew_7``).
+once more, leaf by leaf, before its repair rounds. It counts the sinks that
+the clock check counts: registers and memories at their clock pins, and each
+slice at its pin plus its timing model's insertion delay. A leaf buffer whose
+sinks are late at either corner gets the faster threshold flavour of the same
+cell, which has the same outline and pins, so that no wire moves; where the
+leaf is already fast, the buffer that drives it, if every leaf behind that
+buffer is later than the mean at both corners. Where no late branch can come
+down and a corner is still over the target, each leaf buffer whose sinks are
+all earlier than the mean at both corners takes the next smaller drive of the
+tree's buffers in the first repair round, which places it and routes its
+wires again. The balance aims 4 ps inside the limit, because the clock check,
+on the final stage's extraction, read the fast corner 2.8 ps above the ECO
+stage's own figure, and the repair rounds behind it mend the hold that the
+moved arrivals take. On the layout of run ``top_frame_pairing`` the outer
+slices stood last at FF with their leaf buffers already fast; the late
+branches came down from 39.2 to 28.9 ps at SS, four early leaves took BUFx4
+for BUFx8, and the clock check reads 24.9 ps at SS and 28.6 ps at FF.
 
 Across the hierarchy, the registers of a slice are reached at the top's arrival
 at its clock pin plus the slice's own insertion delay. The slice's check

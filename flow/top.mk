@@ -40,7 +40,7 @@ $(eval $(call top_stage,7_place,top/place,$(TOP)/6_scan_stitch.odb,IN_DB=$(TOP)/
 $(eval $(call top_stage,8_cts,top/cts,$(TOP)/7_place.odb flow/scan_reorder.tcl flow/hold_report.tcl,IN_DB=$(TOP)/7_place.odb))
 $(eval $(call top_stage,9_global_route,top/global_route,$(TOP)/8_cts.odb flow/hold_report.tcl,IN_DB=$(TOP)/8_cts.odb))
 $(eval $(call top_stage,10_detail_route,detail_route,$(TOP)/9_global_route.odb,IN_DB=$(TOP)/9_global_route.odb))
-$(eval $(call top_stage,10_eco,top/eco,$(TOP)/10_detail_route.odb flow/top/clock_balance.tcl flow/top/flavour_swap.tcl flow/hold_report.tcl,IN_DB=$(TOP)/10_detail_route.odb))
+$(eval $(call top_stage,10_eco,top/eco,$(TOP)/10_detail_route.odb flow/top/clock_balance.tcl flow/clock_model.tcl flow/top/flavour_swap.tcl flow/hold_report.tcl,IN_DB=$(TOP)/10_detail_route.odb))
 $(eval $(call top_stage,11_final,top/final,$(TOP)/10_eco.odb flow/top/constraint_gaps.tcl,IN_DB=$(TOP)/10_eco.odb))
 
 # GDS

@@ -20,21 +20,6 @@ gds = "build/cgd_top_eco/final.gds"
 [frozen]
 start = "build/cgd_top/11_final.def"
 keep = ["outline", "pins", "pin_order", "logic", "clock_tree", "placement"]
-reason = "the slices' norm accumulators grew to 26 bits behind the same ports, which moves the slices' output timing only; the top's ECO rounds on the ECO views resized 13 cells, which the legalizer moved with two neighbours by a few sites"
+reason = "the slices' norm accumulators grew to 26 bits behind the same ports, which moves the slices' output timing only; the top's ECO rounds on the ECO views changed no cell of this layout, so the except list is empty"
 except = [
-  "load_slew74162",
-  "load_slew74717",
-  "rebuffer59355",
-  "rebuffer59356",
-  "rebuffer59368",
-  "rebuffer59370",
-  "rebuffer66815",
-  "rebuffer67190",
-  "rebuffer71508",
-  "rebuffer71819",
-  "rebuffer76466",
-  "rebuffer76479",
-  "rebuffer77670",
-  "rebuffer77671",
-  "rebuffer77676",
 ]

@@ -9,7 +9,11 @@
 # stay, and the late ones come down towards them.
 #
 # Arrivals are the middle of the early and late arrival of the rising edge, as in
-# the clock check, at the registers' clock pins, in ps.
+# the clock check, in ps. The sinks are those of the clock check: registers and
+# memories at their clock pins, and each slice at its pin plus its timing model's
+# insertion delay (flow/clock_model.tcl).
+
+source flow/clock_model.tcl
 
 # Middle of the early and late rising arrival of a clock at a pin, in one scene.
 proc balance_rise_arrival {pin scene clock} {
@@ -42,13 +46,18 @@ proc balance_clock_input {inst} {
 # Balances the registers of one clock to target_ps at both corners. Returns the
 # cells changed.
 proc balance_clock_tree {clock target_ps max_passes} {
+  global slice_master slice_dir
   set scenes {slow fast}
-  # Leaf drivers and the delay from each to its registers
+  set kits {slow SS fast FF}
+  # Leaf drivers and the delay from each to its sinks
   set leaf_sinks [dict create]
+  set model [dict create]
   foreach pin [get_pins -hierarchical -filter is_clock] {
     set inst [get_property $pin instance]
-    if {![get_property $inst is_sequential] || [get_property $inst is_clock_gate]
-        || [get_property $inst is_macro] || [get_property $inst is_memory]} continue
+    set slice [expr {[get_property $inst ref_name] eq $slice_master}]
+    if {[get_property $inst is_clock_gate]} continue
+    if {!$slice && ![get_property $inst is_sequential] && ![get_property $inst is_macro]
+        && ![get_property $inst is_memory]} continue
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -56,12 +65,19 @@ proc balance_clock_tree {clock target_ps max_passes} {
     with_output_to_variable text { report_arrival -scene slow $pin }
     if {![regexp "\\($clock \\^\\)" $text]} continue
     dict lappend leaf_sinks [get_full_name $driver] $pin
+    foreach scene $scenes {
+      set insertion 0.0
+      if {$slice} {
+        set insertion [model_insertion $slice_dir/${slice_master}_[dict get $kits $scene].lib [rise_slews $pin $scene]]
+      }
+      dict set model [get_full_name $pin] $scene $insertion
+    }
   }
   set spread [dict create]
   dict for {driver pins} $leaf_sinks {
     foreach scene $scenes {
       set base [balance_rise_arrival [get_pins $driver] $scene $clock]
-      set deltas [lmap pin $pins { expr {[balance_rise_arrival $pin $scene $clock] - $base} }]
+      set deltas [lmap pin $pins { expr {[balance_rise_arrival $pin $scene $clock] + [dict get $model [get_full_name $pin] $scene] - $base} }]
       dict set spread $driver $scene [list [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas]]
     }
   }
@@ -82,7 +98,7 @@ proc balance_clock_tree {clock target_ps max_passes} {
     }
     dict set chain $driver $cells
   }
-  puts [format "CLOCK BALANCE %s: %d registers behind %d leaf drivers" $clock \
+  puts [format "CLOCK BALANCE %s: %d sinks behind %d leaf drivers" $clock \
     [tcl::mathop::+ {*}[lmap {d p} $leaf_sinks { llength $p }]] [dict size $leaf_sinks]]
 
   set changed {}
@@ -111,6 +127,7 @@ proc balance_clock_tree {clock target_ps max_passes} {
         $low $high $mean $skew]
       if {$skew > $target_ps} { lappend over $scene }
     }
+    set ::balance_last [list $ranges [array get bounds] $chain $leaf_sinks $over]
     if {![llength $over] || $pass > $max_passes} break
 
     # Leaves late at either corner, each with the first cell on its chain that can
@@ -148,4 +165,46 @@ proc balance_clock_tree {clock target_ps max_passes} {
     puts "CLOCK BALANCE $clock pass $pass: [dict size $chosen] tree cells made faster"
   }
   return $changed
+}
+
+# EARLY LEAVES
+# Where the late branches cannot come down further, the earliest leaves go up: a
+# leaf buffer whose every sink is earlier than the mean at both corners takes the
+# next smaller drive of the tree's buffers. Its pins move, so the change is made
+# inside an ECO round, which places and routes it again. Returns the cells with
+# their new masters, from the last measurement of balance_clock_tree.
+proc balance_smaller_master {master sizes} {
+  if {![regexp {^BUFx(\d+)_ASAP7_75t_(\w+)$} $master -> size flavour]} { return "" }
+  set smaller ""
+  foreach candidate $sizes {
+    if {$candidate < $size} { set smaller $candidate }
+  }
+  if {$smaller eq ""} { return "" }
+  set twin BUFx${smaller}_ASAP7_75t_$flavour
+  if {![llength [get_lib_cells -quiet */$twin]]} { return "" }
+  return $twin
+}
+
+proc balance_early_leaves {target_ps sizes} {
+  lassign $::balance_last ranges bound_list chain leaf_sinks over
+  array set bounds $bound_list
+  set chosen [dict create]
+  if {![llength $over]} { return $chosen }
+  dict for {driver cells} $chain {
+    set early 0
+    foreach scene $over {
+      lassign $bounds($scene) low high
+      if {[lindex [dict get $ranges $driver $scene] 0] < $high - $target_ps} { set early 1 }
+    }
+    if {!$early} continue
+    set safe 1
+    foreach scene {slow fast} {
+      if {[lindex [dict get $ranges $driver $scene] 1] >= [lindex $bounds($scene) 2]} { set safe 0 }
+    }
+    if {!$safe} continue
+    set leaf [lindex $cells 0]
+    set smaller [balance_smaller_master [get_property [get_cells $leaf] ref_name] $sizes]
+    if {$smaller ne ""} { dict set chosen $leaf $smaller }
+  }
+  return $chosen
 }

@@ -13,7 +13,7 @@ buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_keeping_thresholds -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
