@@ -104,10 +104,10 @@ specification's section "Centre strip" gives. The parent sees none of them.
 Pins of the block
 -----------------
 
-All 370 signal pins are on M5, each 0.024 x 0.5 um at the die's edge, and
+All 380 signal pins are on M5, each 0.024 x 0.5 um at the die's edge, and
 only along the strip, from x = 232.668 to 468.924 um (8 um in from each end of
 the strip, on the M5 tracks). Buses run in bit order with bit 0 to the west.
-The north edge has 204 pins, on average 24.25 M5 tracks apart, and the south
+The north edge has 214 pins, on average 23.11 M5 tracks apart, and the south
 edge 166, 29.83 tracks apart (``build/cgd_top/2_pins.log``).
 
 .. list-table:: Pin groups, west to east (``build/cgd_top/11_final.def``)
@@ -120,27 +120,27 @@ edge 166, 29.83 tracks apart (``build/cgd_top/2_pins.log``).
    * - north
      - ``chan_tdata[0:63]``
      - 64
-     - 232.668 to 306.012
+     - 232.668 to 302.556
    * - north
-     - ``chan_tvalid``, ``chan_tready``, ``chan_tlast``, ``chan_tuser``
-     - 4
-     - 307.164 to 310.668
+     - ``chan_tvalid``, ``chan_tready``, ``chan_tlast``, ``chan_tuser[0:5]``
+     - 9
+     - 303.660 to 312.540
    * - north
      - ``rx_tdata[0:63]``
      - 64
-     - 311.820 to 385.116
+     - 313.644 to 383.532
    * - north
-     - ``rx_tvalid``, ``rx_tready``, ``rx_tlast``, ``rx_tuser``
-     - 4
-     - 386.316 to 389.772
+     - ``rx_tvalid``, ``rx_tready``, ``rx_tlast``, ``rx_tuser[0:5]``
+     - 9
+     - 384.636 to 393.516
    * - north
      - ``eq_tdata[0:63]``
      - 64
-     - 390.924 to 464.268
+     - 394.620 to 464.508
    * - north
      - ``eq_tvalid``, ``eq_tready``, ``eq_tlast``, ``eq_tuser``
      - 4
-     - 465.420 to 468.924
+     - 465.612 to 468.924
    * - south
      - ``scan_in[0:39]``
      - 40

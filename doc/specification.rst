@@ -2154,7 +2154,7 @@ its west edge to 8 um inside its east edge, each bus in bit order.
      - pins
    * - north
      - ``chan_t*``, ``rx_t*``, ``eq_t*``
-     - 204
+     - 214
    * - south
      - ``scan_in``, ``scan_en``, the APB inputs, ``presetn``, ``pclk``,
        ``clk``, ``rst_n``, the APB outputs, ``scan_out``

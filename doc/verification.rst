@@ -15,16 +15,25 @@ period from ``+period_ns`` (0.709 ns by default) and ``pclk`` runs at 10 ns
 with a phase offset of 3.217 ns. The bench has a channel source, a receive
 source, an output sink and an APB master. Each source can be held, paced,
 given random valid gaps or tied to the other at frame starts, and repeats its
-case as consecutive frames. The sink can be stalled or given a random ready.
+case as consecutive frames. A case of several PRBs can also be cut into frames
+of one or more PRBs (``+frame_prbs``), each with its own channel and samples,
+so that a subcarrier paired with another frame's PRB shows as a wrong value.
+Each source drives ``tuser[0]`` on a frame's first beat and the frame number
+modulo 32 in ``tuser[5:1]``. The sink can be stalled or given a random ready.
 Every run starts with both resets, checks the register map and programs
 ``SIGMA2_A`` and ``SIGMA2_D`` from ``info.hex`` before any traffic.
 
 These checks run in every run:
 
 * Every output beat (data, ``eq_tlast``, ``eq_tuser``) is compared in order
-  with the expected subcarrier. After a core reset the next output must be
-  subcarrier 0 of the first frame whose first receive beat was accepted after
-  the reset.
+  with the expected subcarrier, and ``eq_tuser`` must mark the first beat of
+  every frame. After a core reset the next output must be subcarrier 0 of the
+  later of two frames: the first whose channel mark moved after the reset and
+  the first whose receive mark did. The older of the two has lost its start on
+  the other stream and must not come out. With the receive sender ahead this
+  holds only while the channel sender has not passed that frame's mark when
+  the channel stream starts again, so the run that covers it holds the
+  channel sender there.
 * ``eq_tvalid`` never drops and the beat never changes while it waits for
   ``eq_tready``.
 * ``chan_tready``, ``rx_tready`` and ``eq_tvalid`` are 0 from the fourth clk
@@ -162,6 +171,46 @@ Test plan
        exactly those of frame 1 from its subcarrier 0
      - the rule of the interface document's section "Frames" with the ring
        full, R8
+   * - ``frame_ahead``
+     - ``top_workload`` as frames A to D of 2 PRBs, tvalid high on both
+       inputs; ``rst_n`` for 40 ns with the channel stream 414 beats in (all
+       of A and beats 0 to 29 of B) and the receive stream 529 beats in
+       (16 subcarriers of A and 17 beats of subcarrier 16); both senders go
+       on. The channel sender starts 21 cycles after the receive sender and
+       holds tvalid low for one cycle at beat 414, because with both tvalid
+       lines high throughout the streams never stand at these two beats in
+       the same cycle
+     - both positions at the fall; B's channel mark moved before the reset;
+       the outputs resume at C's subcarrier 0, exactly C and D come out,
+       bit-exact and with their marks, and B never does
+     - frame pairing with the channel sender a frame ahead
+   * - ``frame_race``, ``frame_race_early``
+     - ``top_workload`` as frames of 1 PRB; A comes out, the receive sender
+       waits with tvalid low, and ``rst_n`` falls just after the channel
+       sender offers B's marked beat with ``chan_tready`` high (early: the
+       marked beat moves in the cycle before the fall); the receive sender
+       then sends B from its mark
+     - ``chan_tready`` high at the fall; the mark moves at the first edge after
+       the fall (early: the edge before it); exactly 3 of B's channel beats
+       move during the reset; only C comes out
+     - a mark that moves while the reset is synchronized
+   * - ``frame_sweep``
+     - ``top_workload`` as frames of 1 PRB numbered from 20, so that the
+       number wraps; four core resets with the channel stream in frame N+1 and
+       the receive stream in N: the channel mark moving as ``rst_n`` falls;
+       the channel just past its mark with the receive stream 4 beats before
+       the end of N; the channel in mid-frame with the receive mark lost in
+       the reset; the ring full with the channel held off at N+8
+     - where each mark moved; the outputs resume at frames 23, 26, 29 and 38,
+       the last across the 31 to 0 wrap after 7 dropped frames
+     - frame pairing across the ring's lead and the number's wrap
+   * - ``frame_rx_ahead``
+     - ``top_workload`` as frames of 1 PRB, the receive sender one and then
+       two frames ahead of the channel sender at a core reset; the channel
+       sender waits at the receive frame's mark until that mark has moved
+     - the outputs resume at frames 3 and then 9, and exactly frames 9 and
+       10 come out after the last reset
+     - the restart of the channel stream, which clears the ring
 
 Slice testbench
 ---------------
@@ -264,8 +313,8 @@ Results
 -------
 
 The figures below were taken with ``tb/run.sh top both``, ``tb/run.sh slice
-both`` and ``tb/run.sh xprop``, with the twelve top runs and six slice runs of
-the tables above given on the command line.
+both`` and ``tb/run.sh xprop``, with the seventeen top runs and six slice
+runs of the tables above given on the command line.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +322,9 @@ the tables above given on the command line.
    * - bench
      - Verilator
      - project's simulator
-   * - top, 12 runs
-     - all pass, 1.7 s of run time in all
-     - all pass, 7.0 s
+   * - top, 17 runs
+     - all pass
+     - all pass
    * - slice, 6 runs
      - all pass, 0.1 s
      - all pass, 0.7 s
@@ -346,6 +395,25 @@ Simulated length and Verilator run time of each top run:
    * - ``ring_reset``
      - 15,774
      - 0.22 s
+
+The five frame runs simulate 5,000 to 17,700 clk cycles each and take 0.07
+to 0.23 s in Verilator and 0.32 to 0.56 s in the project's simulator.
+
+Each frame run was run against the RTL before the frame numbers, with this
+bench, and fails there: ``frame_ahead`` at the first output (subcarrier 48
+out before its samples were sent), ``frame_race``, ``frame_race_early`` and
+``frame_rx_ahead`` with wrong values from the first subcarrier after the reset
+(12, 12 and 54 errors), and ``frame_sweep`` with 21 errors. The twelve earlier
+runs pass there too. In a copy of the RTL that pairs without comparing the
+numbers all five fail, and in one that compares them without the modulo-32
+wrap ``frame_sweep`` fails at the wrap.
+
+The frame runs leave two cases unchecked: a channel sender that runs freely
+while the channel stream starts again, for which the ports cannot tell how
+many frames the design drops, and the beat that the channel's port register
+keeps across that restart. While it hunts, the receive stream takes one beat
+in two cycles, so skipping the 7 frames of ``frame_sweep``'s last point took
+about 5,400 cycles.
 
 The slice runs simulate 0.2 to 5 us each (``tight`` 3 us and ``random`` 5 us,
 the others under 0.4 us).

@@ -524,6 +524,26 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router; 98 deck markers inside the slices' register files
      - 15,123 (cells)
      - 105,389
+   * - `top_frame_pairing <top_frame_pairing.rst>`_, top, first layout on the
+       frame-pairing netlist (not kept)
+     - extracted after the final stage
+     - -0.4
+     - -0.4
+     - 5.0
+     -
+     - 0 router
+     - not read
+     - 107,176
+   * - `top_frame_pairing <top_frame_pairing.rst>`_, top, placement without
+       threshold swaps, balance on every sink (release 1.3)
+     - extracted after the final stage
+     - 12.9
+     - 0
+     - 4.9
+     -
+     - 0 router
+     - not read
+     - 105,246
 
 Records that decided something without a layout of their own:
 
