@@ -16,6 +16,7 @@ module cgd_chan_in (
   output logic         frame_synced,       // PRB 0 has been taken
   output logic [4:0]   frame_number,       // frame number of PRB 0
   input  logic         frame_restart,      // the receive stream holds a newer frame: start again
+  input  logic         paired,             // the receive stream has taken its first beat
 
   // rows to the downlink
   output logic         row_valid,
@@ -61,12 +62,18 @@ module cgd_chan_in (
 
   // FRAMING AND POSITION
   // After a core reset, beats are dropped until the first one marked with tuser
-  // whose frame is not older than the frame that the receive stream holds. Until
-  // the receive stream takes its first beat, a restart clears the stream and the
-  // ring as the core reset does, except for the port register, and the stream
-  // hunts again.
+  // whose frame is not older than the frame that the receive stream holds, which
+  // is taken as PRB 0. Until the receive stream has paired, the stream takes one
+  // beat in two cycles and holds the next frame's mark in the port register, so
+  // that the ring holds one frame and the lead grows by no more than a frame for
+  // each reset before the pairing. A restart clears the stream and the ring as the
+  // core reset does, but for the port register, whose held mark is then judged
+  // as in the hunt.
   logic       clear;
   logic       synced;
+  logic       held;                        // the port register holds the next frame's mark
+  logic       held_next;
+  logic       present;                     // a beat is in the port register
   logic       beat_take;
   logic [1:0] beat;                        // beat of the row, 0 to 2
   logic [5:0] row;                         // antenna of the PRB
@@ -75,9 +82,18 @@ module cgd_chan_in (
   logic       at_last_next;                // the next beat is the last of its PRB
 
   assign clear = reset_active | frame_restart;
-  assign beat_take = in_valid & (synced | (in_user[0] & ~mark_older));
+  assign present = in_valid | held;
+  assign beat_take = present & (synced ? (paired | ~in_user[0]) : (in_user[0] & ~mark_older));
+  assign held_next = present & synced & ~paired & in_user[0];
   assign mark_number = in_user[5:1];
   assign frame_synced = synced;
+
+  always_ff @(posedge clk) begin
+    if (reset_active)
+      held <= 1'b0;
+    else
+      held <= held_next;
+  end
 
   always_ff @(posedge clk)
     if (beat_take && !synced)
@@ -197,24 +213,29 @@ module cgd_chan_in (
   // READY
   // The beat accepted in this cycle is still on its way, so the next one must
   // also fit into the PRB whose slot is held. A third beat is never accepted
-  // while the row register is full.
+  // while the row register is full. Before the pairing, a beat is accepted only
+  // while the port register is empty and nothing is held.
   logic row_valid_next;
   logic in_range;
+  logic unpaired_wait;
 
   assign row_valid_next = row_load | (row_valid & ~row_ready);
   assign in_range = ~(chan_tready & at_last_next);
+  assign unpaired_wait = (synced | beat_take) & ~paired & (port_accept | held_next);
 
   always_ff @(posedge clk) begin
     if (clear)
       chan_tready <= 1'b0;
     else
-      chan_tready <= slot_held_next & in_range & ~row_valid_next;
+      chan_tready <= slot_held_next & in_range & ~row_valid_next & ~unpaired_wait;
   end
 
   // CHECKS
   row_never_overwritten: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
     !(row_load && row_valid && !row_ready));
   beat_has_slot: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
-    !(beat_take && !slot_held));
+    !(beat_take && !slot_held && !acquire));
+  held_mark_stays: assert property (@(posedge clk) disable iff (reset_active !== 1'b0)
+    !(held && port_accept));
 
 endmodule

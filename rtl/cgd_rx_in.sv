@@ -15,6 +15,7 @@ module cgd_rx_in (
   output logic [4:0]   frame_number,       // its frame number
   input  logic         frame_go,           // the channel stream has taken the same frame: take it
   input  logic         frame_drop,         // the channel stream has taken a newer frame: drop it
+  output logic         frame_synced,       // subcarrier 0 has been taken
 
   // y-buffer writes
   output logic [1:0]   ybuf_wr_en,         // one per macro
@@ -82,6 +83,7 @@ module cgd_rx_in (
   assign wr_subcarrier_next = (beat_take && beat == 5'd31) ? wr_subcarrier + 6'd1 : wr_subcarrier;
   assign frame_armed = armed;
   assign frame_number = in_user[5:1];
+  assign frame_synced = synced;
 
   always_ff @(posedge clk) begin
     if (reset_active) begin

@@ -88,13 +88,15 @@ module cgd_top (
 
   // FRAME PAIRING
   // After a core reset the channel stream takes its first marked beat and may
-  // fill the ring. The receive stream holds its first marked beat until the frame
-  // numbers, modulo 32, can be compared with the channel's PRB 0: equal, it takes
-  // the beat; the channel's newer, it drops it and hunts on; the channel's older,
-  // the channel stream starts again and takes no mark older than the held one.
-  // The channel sender leads by at most nine frames (eight ring slots and a mark
-  // that moves while the reset is synchronized) and the receive sender by at
-  // most four (32 y-buffer slots), inside half the range of the number.
+  // fill the ring with that frame. The receive stream holds its first marked beat
+  // until the frame numbers, modulo 32, can be compared with the channel's PRB 0:
+  // equal, it takes the beat; the channel's newer, it drops it and hunts on; the
+  // channel's older, the channel stream starts again and takes no mark older than
+  // the held one. From paired operation the channel sender leads by at most nine
+  // frames (eight ring slots and a mark that moves while the reset is
+  // synchronized) and the receive sender by at most four (32 y-buffer slots);
+  // each further core reset before the pairing adds at most two frames to the
+  // channel's lead, and 15 either way are told apart.
   logic       rx_armed;
   logic [4:0] rx_frame;
   logic [4:0] chan_mark;
@@ -107,6 +109,7 @@ module cgd_top (
   logic       frame_go;
   logic       rx_frame_drop;
   logic       chan_restart;
+  logic       rx_synced;
 
   assign mark_lead = chan_mark - rx_frame;
   assign frame_lead = chan_frame - rx_frame;
@@ -139,6 +142,7 @@ module cgd_top (
     .frame_synced(chan_synced),
     .frame_number(chan_frame),
     .frame_restart(chan_restart),
+    .paired(rx_synced),
     .row_valid(row_valid),
     .row_slice(row_slice),
     .row_addr(row_addr),
@@ -173,6 +177,7 @@ module cgd_top (
     .frame_number(rx_frame),
     .frame_go(frame_go),
     .frame_drop(rx_frame_drop),
+    .frame_synced(rx_synced),
     .ybuf_wr_en(ybuf_wr_en),
     .ybuf_wr_addr(ybuf_wr_addr),
     .ybuf_wr_data(ybuf_wr_data),
