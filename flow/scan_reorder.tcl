@@ -61,6 +61,29 @@ proc find_link_load {net test} {
   return {}
 }
 
+# The term that the last flop's QN must reach scan_out[BIT] through: the port, or
+# the input of the buffers before it as long as each feeds nothing else. A buffer
+# that repair shared between the scan path and functional loads stays on its
+# net, so that moving the tail changes no functional load.
+proc chain_tail {bit} {
+  global block
+  set term [$block findBTerm "scan_out\[$bit\]"]
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
+    }
+    if {$loads != 1 || [llength $drivers] != 1} break
+    set inst [[lindex $drivers 0] getInst]
+    if {![is_buffer $inst] || [is_inverter $inst]} break
+    set term [lindex [signal_inputs $inst] 0]
+    set net [$term getNet]
+  }
+  return $term
+}
+
 proc is_scan_input {kind term} {
   expr {$kind eq "iterm" && [[$term getMTerm] getName] eq "SI" && [[[$term getInst] getMaster] getName] in $::scan_masters}
 }
@@ -68,8 +91,8 @@ proc is_port {name kind term} {
   expr {$kind eq "bterm" && [$term getName] eq $name}
 }
 
-# The flops of chain BIT in order, the net on the first SI and the load through which
-# the last flop's QN reaches scan_out[BIT].
+# The flops of chain BIT in order, the net on the first SI and the term through which
+# the last flop's QN reaches scan_out[BIT] (chain_tail).
 proc trace_chain {bit} {
   global block
   set head [[$block findBTerm "scan_in\[$bit\]"] getNet]
@@ -88,7 +111,7 @@ proc trace_chain {bit} {
     set tail [find_link_load $qn [list is_port $out_name]]
     set next [find_link_load $qn is_scan_input]
     if {[llength $tail] && ![llength $next]} {
-      return [list $flops $head [lindex $tail 1]]
+      return [list $flops $head [chain_tail $bit]]
     }
     if {![llength $next]} { error "chain $bit ends at [$flop getName] before scan_out" }
     set si [lindex $next 0]
