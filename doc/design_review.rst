@@ -398,3 +398,64 @@ scripts, before the release's sign-off.
        which its except list now names.
      - sign-off ``frozen`` of ``cgd_top_eco`` (run
        ``signoff_release_1_2_rc2``)
+
+Release 1.3: frame pairing after a core reset
+---------------------------------------------
+
+The pairing of the input streams on frame numbers changes the interface, so
+it was reviewed against the requirements, the interface's sections on the
+streams, frames and resets, and the RTL, by cases run in the top testbench
+with frames of one PRB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Two core resets before the streams pair, the receive sender idle: the
+       channel stream filled the ring after the first, stood 16 frames ahead
+       after the second, and the 5-bit comparison paired receive frame 22
+       with channel frame 54.
+     - serious
+     - Until the pairing the channel stream fills the ring with its first
+       frame only and holds the next frame's mark, so each reset before the
+       pairing adds at most two frames to its lead; the interface states the
+       bound (three such resets in a row).
+     - run ``frame_two_resets``
+   * - K2
+     - With the receive sender ahead, a restart of the channel stream cleared
+       the ring while it already held the receive stream's frame, or while
+       its mark sat in the port register, and a frame that both senders sent
+       after the reset was lost.
+     - serious
+     - The ring holds one frame before the pairing, and a restart keeps the
+       port register, whose held mark is judged again and taken as the new
+       PRB 0 when it is not older.
+     - run ``frame_restart_mark``
+   * - K3
+     - The receive stream holds its mark with ``rx_tready`` low until the
+       channel reaches that frame; a sender behind the five-beat FIFO that the
+       interface sized for paired operation would overflow it.
+     - medium
+     - The interface scopes the FIFO rule to paired operation and states that
+       the receive sender must wait without losing beats while its mark is
+       held.
+     - the interface, sections "Receive stream" and "Frames"
+   * - K4
+     - A mark taken in the cycle after a restart, before the slot was
+       acquired again, fired the ``beat_has_slot`` assertion; the data path
+       was right.
+     - minor
+     - The assertion allows the slot that is acquired in the same cycle.
+     - run ``frame_restart_mark``
+   * - K5
+     - The interface said ``rx_tready`` is high at most every other cycle
+       before the pairing; with ``rx_tvalid`` low it stays high.
+     - minor
+     - It now says that the port accepts at most one beat in two cycles.
+     - the interface, section "Receive stream"

@@ -103,8 +103,10 @@ value is ignored.
 ``chan_tready`` is low while the ring of eight PRB slots has no free slot,
 while a packed row is in the row register, and while the core is in reset.
 The row register makes the block take at most three beats in four cycles.
-``chan_tready`` is also low for one cycle when the frame pairing clears the
-channel stream (see Frames).
+Until the streams are paired after a core reset, ``chan_tready`` accepts at
+most one beat in two cycles and is low while the next frame's mark is held,
+and it is low for one cycle when the pairing clears the channel stream (see
+Frames).
 
 Receive stream
 --------------
@@ -120,12 +122,12 @@ subcarrier goes with the (n div 12)-th channel PRB.
 ``rx_tready`` is low while the y buffer holds 32 subcarriers, during the
 buffer's read bursts (8 cycles for each admitted subcarrier), while a packed
 word waits for its write, and while the core is in reset. Until the streams
-are paired after a core reset, it is instead high at most every other cycle
-and low while a marked beat is held (see Frames).
+are paired after a core reset, it instead accepts at most one beat in two
+cycles and is low while a marked beat is held (see Frames).
 
-To keep one subcarrier every 64 cycles, a sender must move 32 beats in the 56
-cycles of each interval in which ``rx_tready`` is high, so it must be able to
-send beats on consecutive cycles. A sender that never sends faster than one
+Once the streams are paired, to keep one subcarrier every 64 cycles, a sender
+must move 32 beats in the 56 cycles of each interval in which ``rx_tready`` is
+high, so it must be able to send beats on consecutive cycles. A sender that never sends faster than one
 beat in two cycles falls behind to about 72 cycles a subcarrier. A source that
 produces one beat in two cycles keeps up behind a FIFO of five beats, the beat
 offered on the bus included, that offers a beat in every cycle in which it
@@ -175,8 +177,10 @@ as ``eq_tuser``.
 After a core reset the block pairs the two streams again:
 
 * The channel stream drops beats up to a marked beat and takes it as the
-  first beat of PRB 0. It may then fill the ring of eight PRB slots, so a
-  channel sender can preload before any receive data is sent.
+  first beat of PRB 0. Until the streams are paired it accepts one beat in two
+  cycles, fills the ring with that frame's PRBs only, and holds the next
+  frame's mark in its port register with ``chan_tready`` low. A channel sender
+  can so preload one frame before any receive data is sent.
 * The receive stream hunts. It accepts one beat in two cycles and drops
   unmarked beats. It holds its first marked beat in its port register, with
   ``rx_tready`` low, until the channel stream has taken the first beat of its
@@ -186,14 +190,26 @@ After a core reset the block pairs the two streams again:
   the channel's frame is newer, the receive stream drops the held beat and
   hunts for its next mark. If it is older, the channel stream and the ring are
   cleared and the channel stream hunts again, taking no mark older than the
-  held frame.
+  held frame. A mark that it already holds is judged at once, so the receive
+  stream's frame is not lost when the channel sender has reached it.
 
 A frame whose channel or receive beats were partly lost in the reset does not
-come out, so senders can simply go on from wherever they were. The numbers
-are compared modulo 32, which is exact while the two streams are less than 16
-frames apart. The channel sender leads by at most nine frames (eight ring
-slots and a mark that moves while the reset is being synchronized), and the
-receive sender by at most four (32 y-buffer subcarrier slots).
+come out, so senders can simply go on from wherever they were. While the
+receive stream holds its mark, ``rx_tready`` stays low until the channel
+stream has reached that frame, which takes as long as the channel sender needs
+to get there; the receive sender must wait without losing beats.
+
+The numbers are compared modulo 32, by the sign of their 5-bit difference, so
+the channel's frame is told apart up to 15 frames ahead of the receive
+stream's and 16 behind it. From paired operation the channel sender leads by
+at most nine frames (eight ring slots and a mark that moves while the reset is
+being synchronized), and the receive sender by at most four (32 y-buffer
+subcarrier slots). Each further core reset before the streams pair adds at
+most two frames to the channel's lead (the frame in the ring and a mark lost
+while the reset is synchronized), so up to three such resets in a row are
+resolved. After a fourth, with the receive sender still behind, the
+comparison can pair the wrong frames; a reset after the pairing starts the
+count again.
 
 Registers
 ---------

@@ -1913,10 +1913,13 @@ therefore asks for room for two beats at the end of a PRB or subcarrier.
 * After a core reset the two inputs pair their first frame as the
   interface's section "Frames" describes. ``cgd_top`` compares the frame
   number of the channel stream's PRB 0 with that of the receive stream's held
-  beat by the sign of their 5-bit difference. A restart of the channel stream
-  clears ``cgd_chan_in`` as the core reset does, but for its port register,
-  and clears the scheduler's resident flags. Nothing has been admitted then,
-  which the scheduler asserts in simulation.
+  beat by the sign of their 5-bit difference. Until then both ports take one
+  beat in two cycles, so that a marked beat stops in the port register with
+  the ready line already low, and the channel port holds the next frame's
+  mark there. A restart of the channel stream clears ``cgd_chan_in`` as the
+  core reset does, but for its port register, whose held mark is judged
+  again, and clears the scheduler's resident flags. Nothing has been admitted
+  then, which the scheduler asserts in simulation.
 * ``cgd_eq_out`` reads x and the diagonal word of the oldest finished slot,
   keeps the eight SINR fields and sends eight beats. The output register
   reloads in the cycle in which its beat is taken, so ``eq_tready`` reaches

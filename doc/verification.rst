@@ -30,10 +30,7 @@ These checks run in every run:
   every frame. After a core reset the next output must be subcarrier 0 of the
   later of two frames: the first whose channel mark moved after the reset and
   the first whose receive mark did. The older of the two has lost its start on
-  the other stream and must not come out. With the receive sender ahead this
-  holds only while the channel sender has not passed that frame's mark when
-  the channel stream starts again, so the run that covers it holds the
-  channel sender there.
+  the other stream and must not come out.
 * ``eq_tvalid`` never drops and the beat never changes while it waits for
   ``eq_tready``.
 * ``chan_tready``, ``rx_tready`` and ``eq_tvalid`` are 0 from the fourth clk
@@ -211,6 +208,35 @@ Test plan
      - the outputs resume at frames 3 and then 9, and exactly frames 9 and
        10 come out after the last reset
      - the restart of the channel stream, which clears the ring
+   * - ``frame_two_resets``
+     - ``top_workload`` as frames of 1 PRB from frame 20; the receive sender
+       idles at mark 22 with the ring full of PRBs 22 to 29 and the channel
+       held off at mark 30; two core resets before the pairing, the receive
+       sender starting 200 cycles after the second; then the same from frame
+       34 with a third reset while the receive stream hunts
+     - where each mark moved (30 after the first reset, 31 held in the port
+       register, 32 after the second); the outputs resume at frame 32 and at
+       frame 46 (12 frames of channel lead), exactly two frames each
+     - the channel's lead across resets before the pairing (review K1)
+   * - ``frame_restart_mark``
+     - ``top_workload`` as frames of 1 PRB; the channel sender waits at mark
+       N, the receive sender is 40 beats into N+1 with 13 subcarriers
+       buffered; after the core reset both go on at full rate, and five more
+       rounds move the channel's mark of the receive frame -2, 0, +1, +2 and
+       +4 edges from the receive mark
+     - the channel's mark N moves in the reset; PRB 0 is N+1; the outputs
+       resume at N+2 with exactly N+2 and N+3 out in every round, and each
+       round's offset is the planned one
+     - the restart with the receive frame's mark held, arriving or still to
+       come (review K2, K4)
+   * - ``frame_rx_ahead_free``
+     - ``top_workload`` as frames of 1 PRB, the receive sender one and two
+       frames ahead, the channel sender never held: its mark of the receive
+       frame held in the port register, an older mark held, and the restart
+       while PRB 0 still fills
+     - the outputs resume at the receive stream's held frame, exactly two
+       frames out
+     - the restart with a channel sender that runs freely
 
 Slice testbench
 ---------------
@@ -313,8 +339,13 @@ Results
 -------
 
 The figures below were taken with ``tb/run.sh top both``, ``tb/run.sh slice
-both`` and ``tb/run.sh xprop``, with the seventeen top runs and six slice
-runs of the tables above given on the command line.
+both`` and ``tb/run.sh xprop``, with the twenty top runs and six slice
+runs of the tables above given on the command line. The sign-off takes at
+most twelve runs of a bench, so its configuration lists ``workload``,
+``chan_ahead``, ``eq_stall``, ``random_flow``, ``sigma``, ``core_reset``,
+``apb_reset``, ``xfer_reset``, ``strong``, ``frame_sweep``,
+``frame_restart_mark`` and ``frame_two_resets``; CI runs all twenty with
+``tb/run.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +353,7 @@ runs of the tables above given on the command line.
    * - bench
      - Verilator
      - project's simulator
-   * - top, 17 runs
+   * - top, 20 runs
      - all pass
      - all pass
    * - slice, 6 runs
@@ -396,11 +427,11 @@ Simulated length and Verilator run time of each top run:
      - 15,774
      - 0.22 s
 
-The five frame runs simulate 5,000 to 17,700 clk cycles each and take 0.07
-to 0.23 s in Verilator and 0.32 to 0.56 s in the project's simulator.
+The eight frame runs simulate 5,000 to 27,400 clk cycles each and take 0.07
+to 0.37 s in Verilator and 0.32 to 1.05 s in the project's simulator.
 
-Each frame run was run against the RTL before the frame numbers, with this
-bench, and fails there: ``frame_ahead`` at the first output (subcarrier 48
+Each of the first five frame runs was run against the RTL before the frame
+numbers, with this bench, and fails there: ``frame_ahead`` at the first output (subcarrier 48
 out before its samples were sent), ``frame_race``, ``frame_race_early`` and
 ``frame_rx_ahead`` with wrong values from the first subcarrier after the reset
 (12, 12 and 54 errors), and ``frame_sweep`` with 21 errors. The twelve earlier
@@ -408,12 +439,22 @@ runs pass there too. In a copy of the RTL that pairs without comparing the
 numbers all five fail, and in one that compares them without the modulo-32
 wrap ``frame_sweep`` fails at the wrap.
 
-The frame runs leave two cases unchecked: a channel sender that runs freely
-while the channel stream starts again, for which the ports cannot tell how
-many frames the design drops, and the beat that the channel's port register
-keeps across that restart. While it hunts, the receive stream takes one beat
-in two cycles, so skipping the 7 frames of ``frame_sweep``'s last point took
-about 5,400 cycles.
+The last three were run against the RTL before the channel held its next
+frame's mark until the pairing (commit d4434e9) and fail there:
+``frame_two_resets`` with the channel sender held off at frame 38 instead of
+beat 1 of frame 31 and an output before its samples were sent,
+``frame_restart_mark`` with frame 26's values in place of frame 25's, and
+``frame_rx_ahead_free`` with no output 8,000 cycles after the reset. Each new
+check was also seen to fail in a copy of the bench with wrong expectations.
+
+The frame runs leave some cases unchecked. The interface's bound of three
+further resets before the pairing is not reached: the largest lead in
+``frame_two_resets`` is 12 frames. The case's data repeats every 10 frames,
+so a pairing off by exactly 10 frames would show only in the frame counts and
+marks. ``frame_restart_mark`` expects each round's offset to the cycle, so a
+change of the ready timing fails it with a planning message. While it hunts,
+the receive stream takes one beat in two cycles, so skipping the 7 frames of
+``frame_sweep``'s last point took about 5,400 cycles.
 
 The slice runs simulate 0.2 to 5 us each (``tight`` 3 us and ``random`` 5 us,
 the others under 0.4 us).

@@ -22,7 +22,8 @@ case "$bench" in
     runs=("+test=workload" "+test=chan_ahead" "+test=eq_stall" "+test=rx_pause" "+test=random_flow +seed=1"
           "+test=sigma" "+test=core_reset" "+test=apb_reset" "+test=both_resets" "+test=xfer_reset" "+test=strong"
           "+test=ring_reset" "+test=frame_ahead" "+test=frame_race" "+test=frame_race_early" "+test=frame_sweep"
-          "+test=frame_rx_ahead")
+          "+test=frame_rx_ahead" "+test=frame_two_resets" "+test=frame_restart_mark"
+          "+test=frame_rx_ahead_free")
     ;;
   slice)
     top=cgd_slice_tb
