@@ -148,6 +148,8 @@ ci:
 	$(call ci_step,unit tests,$(PYTHON) -m pytest -q tests)
 	$(call ci_step,slice function,signoff run signoff/cgd_slice.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/slice_function -j $(SIGNOFF_JOBS))
 	$(call ci_step,top function,signoff run signoff/cgd_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_function -j $(SIGNOFF_JOBS))
+	$(call ci_step,top bench every run,tb/run.sh top both)
+	$(call ci_step,four-state reset,tb/run.sh xprop)
 	$(call ci_step,slice flow,$(MAKE) --no-print-directory slice-final)
 	$(call ci_step,slice flow check,$(MAKE) --no-print-directory slice-flow-check)
 	$(call ci_step,slice floorplan check,$(MAKE) --no-print-directory slice-check)
