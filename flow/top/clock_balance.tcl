@@ -127,7 +127,6 @@ proc balance_clock_tree {clock target_ps max_passes} {
         $low $high $mean $skew]
       if {$skew > $target_ps} { lappend over $scene }
     }
-    set ::balance_last [list $ranges [array get bounds] $chain $leaf_sinks $over]
     if {![llength $over] || $pass > $max_passes} break
 
     # Leaves late at either corner, each with the first cell on its chain that can
@@ -165,46 +164,4 @@ proc balance_clock_tree {clock target_ps max_passes} {
     puts "CLOCK BALANCE $clock pass $pass: [dict size $chosen] tree cells made faster"
   }
   return $changed
-}
-
-# EARLY LEAVES
-# Where the late branches cannot come down further, the earliest leaves go up: a
-# leaf buffer whose every sink is earlier than the mean at both corners takes the
-# next smaller drive of the tree's buffers. Its pins move, so the change is made
-# inside an ECO round, which places and routes it again. Returns the cells with
-# their new masters, from the last measurement of balance_clock_tree.
-proc balance_smaller_master {master sizes} {
-  if {![regexp {^BUFx(\d+)_ASAP7_75t_(\w+)$} $master -> size flavour]} { return "" }
-  set smaller ""
-  foreach candidate $sizes {
-    if {$candidate < $size} { set smaller $candidate }
-  }
-  if {$smaller eq ""} { return "" }
-  set twin BUFx${smaller}_ASAP7_75t_$flavour
-  if {![llength [get_lib_cells -quiet */$twin]]} { return "" }
-  return $twin
-}
-
-proc balance_early_leaves {target_ps sizes} {
-  lassign $::balance_last ranges bound_list chain leaf_sinks over
-  array set bounds $bound_list
-  set chosen [dict create]
-  if {![llength $over]} { return $chosen }
-  dict for {driver cells} $chain {
-    set early 0
-    foreach scene $over {
-      lassign $bounds($scene) low high
-      if {[lindex [dict get $ranges $driver $scene] 0] < $high - $target_ps} { set early 1 }
-    }
-    if {!$early} continue
-    set safe 1
-    foreach scene {slow fast} {
-      if {[lindex [dict get $ranges $driver $scene] 1] >= [lindex $bounds($scene) 2]} { set safe 0 }
-    }
-    if {!$safe} continue
-    set leaf [lindex $cells 0]
-    set smaller [balance_smaller_master [get_property [get_cells $leaf] ref_name] $sizes]
-    if {$smaller ne ""} { dict set chosen $leaf $smaller }
-  }
-  return $chosen
 }

@@ -71,12 +71,6 @@ proc eco_round {round} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_layer_adjustments
   global_route -start_incremental
-  if {$round == 1} {
-    dict for {leaf master} $::early_leaves {
-      puts "ECO round $round: [get_property [get_cells $leaf] ref_name] $leaf to $master, its sinks early"
-      replace_cell [get_cells $leaf] [lindex [get_lib_cells */$master] 0]
-    }
-  }
   set_repair_effort high
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
   with_hold_cells { repair_hold_of_missing_ends -hold_margin $eco_hold_margin }
@@ -148,11 +142,12 @@ proc eco_round {round} {
 # CLOCK BALANCE
 # The late branches of the routed tree are made faster, cell by cell, without a
 # wire moving (flow/top/clock_balance.tcl), before the rounds, so that the rounds
-# repair what the new arrivals do to hold. Where no late branch can come down, the
-# earliest leaf buffers take a smaller drive in the first round. The target lies
-# 4 ps inside the skew limit: the clock check, on the final stage's extraction,
-# read the fast corner 2.8 ps above this stage's own figure (run
-# top_frame_pairing).
+# repair what the new arrivals do to hold. Nothing is made slower: a smaller
+# drive or a delay buffer on an early branch moves pins, and once the ECO
+# rounds had routed those clock nets again the skew was worse, not better (run
+# top_frame_pairing). The target lies 4 ps inside the skew limit: the clock
+# check, on the final stage's extraction, read the fast corner 2.8 ps above
+# this stage's own figure.
 source flow/top/clock_balance.tcl
 
 # The top around the ECO slice keeps the top's tree as it is: its sign-off holds
@@ -173,8 +168,6 @@ foreach slice [expr {$tree_frozen ? {} : $outer_slices}] {
 set clock_balance_target [expr {$cts_max_skew - 4}]
 set balanced [expr {$tree_frozen ? {} : [balance_clock_tree clk $clock_balance_target 4]}]
 puts "ECO: [llength $balanced] clock tree cells made faster"
-set early_leaves [expr {$tree_frozen ? {} : [balance_early_leaves $clock_balance_target {2 4 8 12}]}]
-puts "ECO: [dict size $early_leaves] early leaf buffers to take a smaller drive in the first round"
 stage_report 10_eco_balanced
 
 # ENDS FED BY THE SLICES
