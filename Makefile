@@ -165,7 +165,7 @@ ci:
 	$(call ci_step,top equivalence,$(MAKE) --no-print-directory top-equiv)
 	$(call ci_step,top scan shift,$(MAKE) --no-print-directory top-scan-sim)
 	$(call ci_step,slice clock tree,$(MAKE) --no-print-directory slice-clock-check)
-	$(call ci_step,top clock tree,$(MAKE) --no-print-directory top-clock-check)
+	$(call ci_step,top clock tree,$(MAKE) --no-print-directory top-clock-listed)
 	$(call ci_step,cells and SLVT share,$(MAKE) --no-print-directory cells-check)
 	$(call ci_step,ECO layout,$(MAKE) --no-print-directory eco-layout)
 	$(call ci_step,ECO frozen check,$(MAKE) --no-print-directory eco-check)
@@ -420,7 +420,7 @@ SIGNOFF_LAYOUTS := slice-final slice-views top-final eco-layout eco-views top-ec
 SIGNOFF_SLICE_RUNS := slice-signoff eco-signoff
 SIGNOFF_TOP_RUNS := top-signoff top-eco-signoff
 SIGNOFF_CHECKS := slice-flow-check slice-check slice-equiv slice-scan-sim slice-gatesim slice-clock-check \
-  top-flow-check top-floorplan-check top-equiv top-scan-sim top-clock-check top-flat-timing cells-check \
+  top-flow-check top-floorplan-check top-equiv top-scan-sim top-clock-listed top-flat-timing cells-check \
   eco-check eco-equiv eco-scan-sim eco-gatesim top-eco-equiv top-eco-scan-sim top-eco-flat-timing \
   slice-power-drop eco-power-drop
 

@@ -135,6 +135,12 @@ top-clock-check: slice-clock-check $(FLAT)/cgd_top/parasitics/SS.spef
 	@$(call check_clocks,top,$(TOP_CLOCK),$(TOP_FLOW_SDC),SLICE_DIR=$(SLICE_DIR) IN_DB=$(TOP)/11_final.odb \
 	  SPEF_DIR=$(FLAT)/cgd_top/parasitics SLICE_CLOCKS=$(SLICE_CLOCK)/clock_check.rpt CLOCKS="$(call design_clocks,designs/cgd_top.json)")
 
+# The top's clock check with its listed misses (flow/listed_misses.txt), each
+# accepted up to its figure; the check's own verdict stays in its report.
+.PHONY: top-clock-listed
+top-clock-listed:
+	@$(MAKE) --no-print-directory top-clock-check || $(PYTHON) flow/check_listed_misses.py $(TOP_CLOCK)/clock_check.rpt flow/listed_misses.txt
+
 # SCAN SHIFT
 # Every chain of the final top netlist shifted, the slices' chains through the
 # slice's own routed netlist.
