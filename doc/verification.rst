@@ -484,7 +484,8 @@ given below.
      - 29 of 30 and 17 of 20 caught
    * - top
      - 29 of 30 and 17 of 20 caught (1 proved equivalent, 1 set aside)
-     - 29 of 30 and 17 of 20 caught, the same survivors
+     - 29 of 30 and 17 of 20 caught, the same survivors; with the frame
+       pairing, 28 of 30 and 17 of 20 (2 set aside and drawn again)
 
 Slice
 ~~~~~
@@ -542,10 +543,20 @@ These slice survivors change no port in any cycle:
 Top
 ~~~
 
-The new ``ring_reset`` run leaves the same four survivors as before, and none
-of them changes a port of the top in any cycle.
+With the twelve runs of the sign-off's list and the frame pairing, the top's
+analysis in CI's function checks at commit 626b72f left five survivors. The
+four below change no port of the top in any cycle; survivor 27 of that draw
+is the first item.
 
-* 27: ``u_dl.row_stage_valid`` stuck at 1, so the station of the last channel
+* 27 (``rx_armed`` stuck at 0 in ``chan_mark_older``): the channel stream, when
+  it hunts after a restart, takes a mark older than the receive stream's held
+  frame. The pairing then sees the channel older again at once, restarts it,
+  and the channel hunts on; it reaches the same frame as without the mutant,
+  and the outputs are the same. Only ``chan_tready`` differs, by the cycles
+  of the extra restarts, and no run checks the ready line's timing against
+  an expected pattern. We list it as a weakness of the bench.
+
+* 28: ``u_dl.row_stage_valid`` stuck at 1, so the station of the last channel
   row writes that row again in every cycle without a beat of its own. It is
   the latest write to that address, so the channel store never changes, and
   the first row after a core reset replaces it before any pass reads the
