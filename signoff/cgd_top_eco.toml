@@ -20,6 +20,8 @@ gds = "build/cgd_top_eco/final.gds"
 [frozen]
 start = "build/cgd_top/11_final.def"
 keep = ["outline", "pins", "pin_order", "logic", "clock_tree", "placement"]
-reason = "the slices' norm accumulators grew to 26 bits behind the same ports, which moves the slices' output timing only; the top's ECO rounds on the ECO views changed no cell of this layout, so the except list is empty"
+reason = "the slices' norm accumulators grew to 26 bits behind the same ports, which moves the slices' output timing only; the top's ECO rounds on the ECO views resized one buffer, which the legalizer moved with one neighbour by a site"
 except = [
+  "rebuffer81354",
+  "rebuffer93498",
 ]
