@@ -605,6 +605,12 @@ Note these points about the views:
   pins, which the deck's 40 nm spacing fails in the top's GDS. The memories
   have typical timing views only, so the constraints derate them by 10% at
   both levels.
+* The ``shift`` SDC files set both clocks to 10 ns and leave ``scan_en`` free,
+  with the 3 ns scan budget on it, so that the scan links and the functional
+  paths behind the clock gates are timed. A parent should not hold
+  ``scan_en`` at 1 by case analysis when it times the block in shift: a kit
+  clock gate whose test enable is held passes no edge in the static timer,
+  and every register behind a gate goes untimed.
 * The slice's timing models come from its routed layout with extracted wires
   and ``constraints/cgd_slice_views.sdc``, which leaves out the inputs'
   driving cell because the top drives the slice's pins with its own cells.

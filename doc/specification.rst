@@ -334,16 +334,16 @@ power stays above release 1.1's.
 Top layout with frame pairing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frame pairing adds about 200 cells to the top's synthesis (91,080 against
-90,881), and the top is laid out again from synthesis; the slices are
-unchanged. On the new netlist the placement's setup repair, which works on
-ideal clocks, no longer stopped short of the margin as before (-43.9 ps) but
-went on to +41.6 ps, and moved 42,497 cells to SLVT for it. The tree stage's
-repair then had to work from a different start, and the top came out with
-107,176 cells, over its share of 106,000 (run ``top_frame_pairing``). The
-placement's repair now sizes, buffers and rebuilds logic but swaps no
-threshold voltage; the tree stage and the ECO stage still do. The top then
-places 105,246 cells, 33.7% of them SLVT.
+The top is laid out again from synthesis for the frame pairing; the slices are
+unchanged. The first pairing netlist synthesized to 91,080 cells and the
+reviewed one to 88,078, against release 1.2's 90,881. On the first, the
+placement's setup repair, which works on ideal clocks, went on to +41.6 ps
+where release 1.2's had stopped at -43.9 ps, and moved 42,497 cells to SLVT
+for it; the top came out with 107,176 cells, over its share of 106,000 (run
+``top_frame_pairing``). The placement's repair now sizes, buffers and
+rebuilds logic but swaps no threshold voltage; the tree stage and the ECO
+stage still do. The top places 102,959 cells, 27.4% of them SLVT, and its
+clock tree misses the 30 ps limit (see "Clock trees").
 
 Number formats
 --------------
@@ -1154,17 +1154,19 @@ slice at its pin plus its timing model's insertion delay. A leaf buffer whose
 sinks are late at either corner gets the faster threshold flavour of the same
 cell, which has the same outline and pins, so that no wire moves; where the
 leaf is already fast, the buffer that drives it, if every leaf behind that
-buffer is later than the mean at both corners. Where no late branch can come
-down and a corner is still over the target, each leaf buffer whose sinks are
-all earlier than the mean at both corners takes the next smaller drive of the
-tree's buffers in the first repair round, which places it and routes its
-wires again. The balance aims 4 ps inside the limit, because the clock check,
-on the final stage's extraction, read the fast corner 2.8 ps above the ECO
-stage's own figure, and the repair rounds behind it mend the hold that the
-moved arrivals take. On the layout of run ``top_frame_pairing`` the outer
-slices stood last at FF with their leaf buffers already fast; the late
-branches came down from 39.2 to 28.9 ps at SS, four early leaves took BUFx4
-for BUFx8, and the clock check reads 24.9 ps at SS and 28.6 ps at FF.
+buffer is later than the mean at both corners. No branch is made slower:
+resizing an early leaf or putting a delay buffer before an early branch moves
+pins, and once the ECO rounds had routed those clock nets again the skew was
+worse, not better (run ``top_frame_pairing``). The balance aims 4 ps inside
+the limit, because the clock check, on the final stage's extraction, read the
+fast corner 2.8 ps above the ECO stage's own figure, and the repair rounds
+behind it mend the hold that the earlier launches take. On the frame-pairing
+netlist the tree came out at 42.1 ps at SS and 42.5 ps at FF before the
+balance, which brought it to 30.8 and 34.8 ps in its own measure. The early
+ends are gated banks of the CG engine's memory reads and the uplink's reduce
+registers, and at FF the outer slices stay last with their leaf buffers
+already fast. The clock check reads 30.8 ps at SS and 35.1 ps at FF, a miss
+of the limit that the README lists.
 
 Across the hierarchy, the registers of a slice are reached at the top's arrival
 at its clock pin plus the slice's own insertion delay. The slice's check
