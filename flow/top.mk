@@ -150,7 +150,8 @@ top_scan_sim = mkdir -p $(1)/scan_sim; \
   $(call cell_models,$(1)/scan_sim/cells.v,$(call level_libs,top)); \
   GATE_SIM=$(GATE_SIM) tests/scan/run.sh --slice $(2) $(3) $(1)/scan_sim \
     $(1)/11_final.v $(TOP)/6_scan_stitch.log tests/scan/cgd_top_scan_tb.sv $(1)/scan_sim/cells.v \
-    tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x128.sv
+    tb/cells/ICGx1_ASAP7_75t_L.sv tests/cells/ICGx1_ASAP7_75t_SL.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256.sv \
+    tb/macros/fakeram_256x128.sv
 
 top-scan-sim: $(TOP)/11_final.odb $(SLICE_DIR)/11_final.odb
 	$(call top_scan_sim,$(TOP),$(SLICE_DIR)/11_final.v,$(SLICE_DIR)/6_scan_stitch.log)
