@@ -13,7 +13,8 @@ sdc = ["constraints/cgd_top_shift.sdc"]
 # PORT BUDGETS
 # The streams' budgets stand in the locked limits for func; these add the tready
 # lines, the APB, the scan ports and the drivers and loads. Outside shift the
-# scan ports take 10% of their clock's period, in shift 3.0 ns.
+# scan ports take 10% of their clock's period, in shift 3.0 ns; scan_en is held
+# at 0 in func and free in shift, where it takes the scan ports' 3.0 ns.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
@@ -90,6 +91,11 @@ output_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 
