@@ -101,7 +101,8 @@ where that run has not been made yet, the column says so.
        levels leave ``scan_en`` free; the flat timing script fails on any
        unclocked register.
      - flat timing in ``func`` and ``shift`` at SS and FF, with no unclocked
-       register (run ``top_tree_and_grid``)
+       register (run ``top_tree_and_grid``); the sign-off's ``shift`` mode at
+       both levels (run ``signoff_release_1_3``)
    * - R12
      - Three register files side by side put two pin edges against a
        neighbour's blockage, so the pins have no access point.

@@ -322,19 +322,21 @@ top of release 1.2 (``make top-clock-check`` in run
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - ``clk``
-     - 368.1 to 397.4
-     - 206.9 to 232.2
+     - 385.8 to 416.6
+     - 216.8 to 252.0
    * - ``pclk``
-     - 186.6 to 189.5
-     - 107.8 to 113.4
+     - 126.8 to 129.8
+     - 70.6 to 73.3
 
-The ``clk`` skew is 27.6 ps at SS and 25.9 ps at FF, within the 30 ps limit.
+The ``clk`` skew is 30.8 ps at SS and 35.1 ps at FF, over the 30 ps limit
+(``make top-clock-check`` in run ``signoff_release_1_3``; the README lists
+the miss).
 The outer slices' clock pins are reached ahead of the rest of the tree
 (specification, "Clock trees"). The mean ``clk`` arrival at the registers at
-SS is 384.1 ps. The port budgets count from the
+SS is 401.4 ps. The port budgets count from the
 mean clock arrival at the block's registers, not from the clock pin
 (specification, section "Timing budgets"). The parent must therefore read
-every budget as time after the block's registers see the edge, about 384 ps
+every budget as time after the block's registers see the edge, about 401 ps
 after it reaches the ``clk`` pin at SS, or build its own tree to that
 insertion.
 
@@ -646,11 +648,12 @@ the views leave open.
   wire ends. The kit's LEF draws them 24 nm apart, under the deck's 40 nm, and
   the kit has no layout for the register file; the slice's own drc on the
   same view passed (runs ``drc_view_pins`` and ``signoff_release_1_2_rc2``).
-* The top's hold slack at FF is +3.8 ps at both tops. Paths into the memories are
+* The top's hold slack at FF is +2.1 ps at sign-off (run
+  ``signoff_release_1_3``). Paths into the memories are
   estimates, since they have only a typical view.
 * Timed from the hand-off's own netlist, SPEF and written SDC, the top
-  reads +15.1 ps of setup at SS in ``func``, against the sign-off's
-  +22.9 ps (run ``handoff``, section "Release 1.2"). The hand-off SPEF, from the layout tool's
+  reads +4.2 ps of setup at SS in ``func``, against the sign-off's
+  +8.3 ps (run ``handoff``, section "Release 1.3"). The hand-off SPEF, from the layout tool's
   extraction, holds about 8% more wire capacitance than the sign-off's, and
   the layout tool's timer takes slower arcs under the scan_en case analysis
   (run ``handoff_timing_gap``). A parent timing the top should take the SPEF

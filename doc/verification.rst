@@ -1029,6 +1029,16 @@ whole CI run takes about 8 GB: a CI run of commit ad26b57 stopped in the top's
 GDS merge when the machine's disk was full (errno 28), and passed on the same
 machine once space was freed (09:12 to 09:40 on 2026-12-25).
 
+For release 1.3, on a clean clone of commit c6f418b with an empty build
+folder and an empty HOME, every one of the 29 steps passed in 31 minutes
+(12:16 to 12:48 on 2026-12-26), beside the top sign-offs of
+``signoff_release_1_3``. Two new steps run all twenty top runs in both
+simulators and the four-state reset run, and the top's clock check step takes
+its listed misses (``make top-clock-listed``). Two earlier CI runs of the
+release's flow failed: commit 3c6c9d7 at the top's early sign-off, on the
+missing ``scan_en`` budget in ``shift``, and commit 8c65311 was stopped once
+its scan shift was known to lack the SLVT clock gate's model.
+
 For release 1.2, on a clean clone of commit 43f379d with an empty build
 folder and an empty HOME, every one of the 27 steps passed in 28 minutes
 (22:25 to 22:53 on 2026-12-25), beside the layouts and slice runs of

@@ -544,6 +544,15 @@ router's edges over the adjusted capacity; all of them still had free tracks.
      - 0 router
      - not read
      - 105,246
+   * - `signoff_release_1_3 <signoff_release_1_3.rst>`_, top (release 1.3)
+     - sign-off, both modes, clean clone
+     - 8.3
+     - 0
+     - 2.1
+     -
+     - 0 router; 98 deck markers inside the slices' register files
+     - not read
+     - 102,959
 
 Records that decided something without a layout of their own:
 
