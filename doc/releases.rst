@@ -5,7 +5,53 @@ A release of Morpeth-CGD is one commit of the design, with one ``make signoff``
 on a clean clone of that commit behind its figures. Every release stays
 buildable: ``make signoff`` on a checkout of its commit rebuilds every level,
 the ECO included, and signs each off again. Release 1.0 is rebuilt from commit
-552d8ae, release 1.1 from commit 5e1f042 and release 1.2 from commit 7918da6.
+552d8ae, release 1.1 from commit 5e1f042, release 1.2 from commit 7918da6 and
+release 1.3 from commit c6f418b.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit c6f418b. Its sign-off figures come from run
+``signoff_release_1_3``: one ``make signoff`` on a clean clone of commit
+498115d, with the locked limits beside it. Both top runs failed one item of
+``sdc`` (the budget of ``scan_en``, now free in ``shift``) and both top scan
+shifts lacked a model of one clock gate; the clone was brought to commit
+c6f418b, which adds the budget, the model, the listed-miss judgement of the
+top's clock check, the except list of the top around the ECO slice and
+documents, and those four steps were repeated there on the same layouts. The
+same clone wrote the hand-off views (``make handoff``).
+
+Release 1.3 mends two faults of release 1.2, in the RTL and the constraints,
+and lays the top out again; the slices and the ECO slice are unchanged.
+
+* After a core reset the two input streams pair on a frame number.
+  ``chan_tuser`` and ``rx_tuser`` are 6 bits: [0] marks a frame's first beat
+  as before and [5:1] carry the frame number modulo 32. Each stream had synced
+  on its own first mark, so a mark that moved before the reset on one stream
+  and after it on the other paired one frame's subcarriers with the next
+  frame's channel until the next reset. A review of the mend found two more
+  ways to lose or mispair a frame (design review, K1 to K5); before the
+  pairing the channel port now fills the ring with one frame and holds the
+  next frame's mark, and a restart judges a held mark again. Eight frame runs
+  cover the cases (verification, test plan).
+* The ``shift`` mode at both levels leaves ``scan_en`` free. Held at 1 by case
+  analysis it stopped the clock at every kit clock gate, so the sign-off's
+  shift timing and the hand-off's shift SDC left every register behind a gate
+  untimed.
+* The top's placement repairs setup without threshold swaps, which on the new
+  netlist had moved 42,497 cells to SLVT for no later gain, and the ECO
+  stage's clock balance counts the memories and the slices as the clock check
+  does (run ``top_frame_pairing``).
+* The scan reorder after the clock tree moves a chain's tail only through
+  buffers that feed nothing else. On the new layout it had moved the
+  functional loads of a shared buffer, and a first clean sign-off failed
+  equivalence at the top.
+
+The slices and the ECO slice are SIGNOFF PASS. Both tops are OPEN on the ``drc`` tool row alone, as in release 1.2, with the top's setup at +8.3 ps (release 1.2 +22.9 ps) and the top around the ECO slice's at +8.9 ps. The top's
+clock check misses its 30 ps limit, at 30.8 ps at SS and 35.1 ps at FF; the
+balance has no late branch left that it may speed up, and delaying the early
+branches made the routed skew worse. The top places 102,959 cells, 27.4% of
+them SLVT, against release 1.2's 105,389.
 
 Release 1.2
 -----------
