@@ -347,7 +347,9 @@ without that file must replace it, for example by the clock latency above.
 ``scan_en`` changes only at the shift rate. It must be stable for at least 14
 ``clk`` periods (9.9 ns) before an active edge of either clock ("Morpeth-CGD
 interface", section "Scan"). The flow times its paths over 14 periods
-(``constraints/cgd_top_flow.sdc``) and the sign-off modes hold it at 0 or 1.
+(``constraints/cgd_top_flow.sdc``). The sign-off's ``func`` mode holds it at
+0, and its ``shift`` mode leaves it free, as the ``shift`` SDC files do
+(section "Views").
 
 Clock crossings
 ~~~~~~~~~~~~~~~

@@ -102,11 +102,13 @@ value is ignored.
 
 ``chan_tready`` is low while the ring of eight PRB slots has no free slot,
 while a packed row is in the row register, and while the core is in reset.
-The row register makes the block take at most three beats in four cycles.
-Until the streams are paired after a core reset, ``chan_tready`` accepts at
-most one beat in two cycles and is low while the next frame's mark is held,
-and it is low for one cycle when the pairing clears the channel stream (see
-Frames).
+The row register makes the block take at most 3k + 1 beats in any 4k cycles
+(three in four on average). After a core reset, while the channel stream
+hunts for a marked beat, it takes a beat in every cycle. From the beat after
+that mark until the streams are paired, ``chan_tready`` accepts at most one
+beat in two cycles and is low while the next frame's mark is held, and it is
+low for one cycle when the pairing clears the channel stream, which then
+hunts again (see Frames).
 
 Receive stream
 --------------
@@ -176,11 +178,11 @@ as ``eq_tuser``.
 
 After a core reset the block pairs the two streams again:
 
-* The channel stream drops beats up to a marked beat and takes it as the
-  first beat of PRB 0. Until the streams are paired it accepts one beat in two
-  cycles, fills the ring with that frame's PRBs only, and holds the next
-  frame's mark in its port register with ``chan_tready`` low. A channel sender
-  can so preload one frame before any receive data is sent.
+* The channel stream drops beats up to a marked beat and takes it as the first
+  beat of PRB 0, at the rates that the section "Channel stream" gives. Until
+  the streams are paired it fills the ring with that frame's PRBs only and
+  holds the next frame's mark in its port register with ``chan_tready`` low.
+  A channel sender can so preload one frame before any receive data is sent.
 * The receive stream hunts. It accepts one beat in two cycles and drops
   unmarked beats. It holds its first marked beat in its port register, with
   ``rx_tready`` low, until the channel stream has taken the first beat of its
@@ -349,8 +351,8 @@ through the slices on ``clk``.
 ``scan_en`` must be stable for at least 14 ``clk`` periods (9.9 ns) before
 an active edge of either clock, which one shift period allows. Its wiring
 fans out across the die and into all four slices, and the layout and flat
-timing take its paths over 14 periods, while the sign-off modes hold it at
-0 or 1.
+timing take its paths over 14 periods. The sign-off's ``func`` mode holds it
+at 0, and its ``shift`` mode leaves it free with a budget of 3 ns.
 
 Order of requests that meet
 ---------------------------

@@ -1904,9 +1904,9 @@ therefore asks for room for two beats at the end of a PRB or subcarrier.
 * ``cgd_chan_in`` holds a PRB slot before it accepts the PRB's first beat and
   takes the next one as soon as the last beat arrives, if one is free. It
   also drops ``chan_tready`` while its row register is full, so it takes at
-  most three beats in four cycles, far above the need of one PRB in 768
-  cycles. A PRB is marked resident when its 64th row has entered
-  ``cgd_dl``.
+  most 3k + 1 beats in any 4k cycles (three in four on average), far above
+  the need of one PRB in 768 cycles. A PRB is marked resident when its 64th
+  row has entered ``cgd_dl``.
 * ``cgd_rx_in`` writes word g of a subcarrier (antennas 4g to 4g+3) into
   macro g mod 2 at ``{slot, g div 2}``. A word whose write meets the burst
   waits in the write register. At most one does, because ``rx_tready`` is low
@@ -1915,12 +1915,15 @@ therefore asks for room for two beats at the end of a PRB or subcarrier.
 * After a core reset the two inputs pair their first frame as the
   interface's section "Frames" describes. ``cgd_top`` compares the frame
   number of the channel stream's PRB 0 with that of the receive stream's held
-  beat by the sign of their 5-bit difference. Until then both ports take one
-  beat in two cycles, so that a marked beat stops in the port register with
+  beat by the sign of their 5-bit difference. Until then the receive port
+  takes one beat in two cycles, and so does the channel port from the beat
+  after its first mark, so that a marked beat stops in the port register with
   the ready line already low, and the channel port holds the next frame's
-  mark there. A restart of the channel stream clears ``cgd_chan_in`` as the
-  core reset does, but for its port register, whose held mark is judged
-  again, and clears the scheduler's resident flags. Nothing has been admitted
+  mark there. While the channel port hunts for that first mark it takes a
+  beat in every cycle, and takes or drops a mark that it meets at once. A
+  restart of the channel stream clears ``cgd_chan_in`` as the core reset
+  does, but for its port register, whose held mark is judged again, and
+  clears the scheduler's resident flags. Nothing has been admitted
   then, which the scheduler asserts in simulation.
 * ``cgd_eq_out`` reads x and the diagonal word of the oldest finished slot,
   keeps the eight SINR fields and sends eight beats. The output register
