@@ -61,14 +61,14 @@ module cgd_chan_in (
   end
 
   // FRAMING AND POSITION
-  // After a core reset, beats are dropped until the first one marked with tuser
-  // whose frame is not older than the frame that the receive stream holds, which
-  // is taken as PRB 0. Until the receive stream has paired, the stream takes one
-  // beat in two cycles and holds the next frame's mark in the port register, so
-  // that the ring holds one frame and the lead grows by no more than a frame for
-  // each reset before the pairing. A restart clears the stream and the ring as the
-  // core reset does, but for the port register, whose held mark is then judged
-  // as in the hunt.
+  // After a core reset, beats are dropped, one in every cycle, until the first one
+  // marked with tuser whose frame is not older than the frame that the receive
+  // stream holds, which is taken as PRB 0. From the beat after it until the pairing
+  // the stream takes one beat in two cycles and holds the next frame's mark in the
+  // port register, so that the ring holds one frame and the lead grows by no more
+  // than a frame for each reset before the pairing. A restart clears the stream
+  // and the ring as the core reset does, but for the port register, whose held
+  // mark is then judged as in the hunt.
   logic       clear;
   logic       synced;
   logic       held;                        // the port register holds the next frame's mark
@@ -213,8 +213,8 @@ module cgd_chan_in (
   // READY
   // The beat accepted in this cycle is still on its way, so the next one must
   // also fit into the PRB whose slot is held. A third beat is never accepted
-  // while the row register is full. Before the pairing, a beat is accepted only
-  // while the port register is empty and nothing is held.
+  // while the row register is full. From the beat after the first mark to the
+  // pairing, a beat is accepted only while the port register is empty and unheld.
   logic row_valid_next;
   logic in_range;
   logic unpaired_wait;
