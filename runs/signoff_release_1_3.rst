@@ -110,3 +110,19 @@ row says otherwise.
 
 Not checked here: anything beyond the sign-off's groups and the project's
 checks that ``make signoff`` runs.
+
+The drc tool row tried again
+----------------------------
+
+On 2026-12-26, in the same clone at commit c6f418b and on the same layouts,
+``signoff run signoff/cgd_top.toml --only drc`` ran once more with sign-off
+version 1.6d and 8 jobs. It read the same 98 markers of the one rule, so the
+row stays in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 1603 s
+           fail rule/M4.S.2: 98 of 'Min. horizontal spacing between M4 : 40nm' at (128.19, 99.90) in cgd_top, (128.22, 99.90) in cgd_top, (128.19, 100.33) in cgd_top and 95 more; stock blocks have none [open: tool: ...]
+           note: the deck ran on 242 of the die's 1207 windows; --seed draws others
+
+The top around the ECO slice was not tried again.
